@@ -45,7 +45,13 @@ RING_DEPTH = 200.0
 TRACK_OFFSET = 0.46
 TRACK_PITCH = 0.92
 RESERVED_EVERY = 4
-RESERVED_HALF_WIDTH = 0.45
+RESERVED_HALF_WIDTH = 0.45         # keep-out: the chip wire plus met4 spacing
+CHIP_WIRE_HALF_WIDTH = 0.15        # the chip wire, met4 minimum width
+
+# The met4 blockage on a reserved track is the chip wire itself, 0.30 um on
+# the centre line, so that the router's 0.30 um met4 spacing to it gives
+# exactly the 0.45 um keep-out. A blockage of the whole keep-out would hold
+# block metal 0.75 um from the line (Design Review, finding L-5).
 
 # ----------------------------------------------------------------------------
 # Ports by edge, from the Interface
@@ -260,7 +266,7 @@ def reserved_obstructions(block, tech, placed, units):
     layer = tech.findLayer("met4")
     die = block.getDieArea()
     footprints = [inst.getBBox() for inst, *_ in placed]
-    half = units.dbu_of(RESERVED_HALF_WIDTH)
+    half = units.dbu_of(CHIP_WIRE_HALF_WIDTH)
     count = 0
     k = 0
     while True:

@@ -22,6 +22,7 @@ TRACK_OFFSET = 0.46
 TRACK_PITCH = 0.92
 RESERVED_EVERY = 4
 RESERVED_HALF_WIDTH = 0.45
+CHIP_WIRE_HALF_WIDTH = 0.15        # the flow's blockage on a reserved track
 TOP_LAYER = "met4"
 SCAN_TWIN = re.compile(r"^(sky130_fd_sc_hd__)((df|edf|dlclkp)\w*)$")
 SCAN_DATA_PIN = "SCD"
@@ -209,7 +210,8 @@ def check_reserved_tracks(check, block, tech, footprints, dbu):
         box = obstruction.getBBox()
         if box.getTechLayer() != met4 or inside_any(box, footprints):
             continue
-        own = box.xMax() - box.xMin() == 2 * half and (box.xMin() + half) in reserved
+        wire = round(CHIP_WIRE_HALF_WIDTH * dbu)
+        own = box.xMax() - box.xMin() == 2 * wire and (box.xMin() + wire) in reserved
         if not own and zone_overlaps(box, centres, half, footprints):
             check.miss(f"met4 obstruction {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f} "
                        f"{box.xMax() / dbu:.3f} {box.yMax() / dbu:.3f} covers a reserved track")
