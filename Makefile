@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          OPENSTA_EXE=$(shell command -v sta) \
          KLAYOUT_CMD=$(shell command -v klayout)
 
-.PHONY: synth floorplan place cts grt-step route final signoff checks ci-flow floorplan-check-bad sram-views views clean-flow
+.PHONY: synth floorplan place cts grt-step route final signoff checks ci-flow floorplan-check-bad sram-views sram-trial views clean-flow
 
 # ----------------------------------------------------------------------------
 # Chip rules and SRAM views
@@ -81,7 +81,8 @@ cts: sram-views
 # repair ran for over 15 minutes without moving the worst slack.
 GRT_STEP = $(ORFS) TNS_END_PERCENT=10 RUN_SCRIPT=$(ROOT)/flow/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt run
 
-$(call RESULTS,base)/5_1_grt.odb: $(call RESULTS,base)/4_cts.odb $(ROOT)/flow/global_route_step.tcl $(ROOT)/flow/global_route.tcl
+$(call RESULTS,base)/5_1_grt.odb: $(call RESULTS,base)/4_cts.odb $(ROOT)/flow/global_route_step.tcl $(ROOT)/flow/global_route.tcl \
+                                  $(ROOT)/flow/reserved_blockages.tcl
 	$(GRT_STEP)
 
 grt-step: $(call RESULTS,base)/5_1_grt.odb
@@ -95,6 +96,29 @@ route: sram-views
 
 final: route
 	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# SRAM side-pin trial
+# ----------------------------------------------------------------------------
+
+# One column pair of SRAMs with the block's tracks, reserved-track blockages,
+# supply hookup and layer settings, routed alone in a few minutes. The
+# target fails unless the route ends with no router fault.
+TRIAL_ACCESS     ?= edge_track
+TRIAL_ITERATIONS ?= 20
+TRIAL_DIR         = $(ROOT)/build/trial/$(TRIAL_ACCESS)
+TRIAL_ENV         = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_FLOW_LEF=$(SRAM_LEF) \
+                    TRIAL_DIR=$(TRIAL_DIR) TRIAL_ACCESS=$(TRIAL_ACCESS) TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) \
+                    MAKE_TRACKS_CHIP=$(RULES)/make_tracks.tcl PADDING_TCL=$(RULES)/padding.tcl \
+                    CLOCK_TRUNKS_TCL=$(RULES)/clock_trunks.tcl
+
+sram-trial: sram-views
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	$(TRIAL_ENV) openroad -python -threads 1 -exit $(ROOT)/flow/sram_trial.py > $(TRIAL_DIR)/place.log 2>&1
+	$(TRIAL_ENV) openroad -threads $(NUM_CORES) -exit $(ROOT)/flow/sram_trial_route.tcl > $(TRIAL_DIR)/route.log 2>&1
+	grep 'Number of violations' $(TRIAL_DIR)/route.log | tail -1 | tee $(TRIAL_DIR)/faults.txt
+	grep -q 'Number of violations = 0\.' $(TRIAL_DIR)/faults.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off and the project's own checks

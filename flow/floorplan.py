@@ -400,4 +400,5 @@ def main():
     design.writeDef(target)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -11,7 +11,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(PMA_RX_ROOT)/flow/reserved_blockages.tcl
 pin_access
+reserved_blockages_lift
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
@@ -33,11 +35,21 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 30 -verbose -allow_congestion
 
+# Antennas are repaired on the global route, so that few are left for the
+# repair after detailed route, which reroutes around the SRAM pins
+repair_antennas -iterations 5 -ratio_margin 30
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_iterations 30 -verbose -allow_congestion
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+reserved_blockages_restore
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
