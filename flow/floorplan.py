@@ -288,6 +288,46 @@ def reserved_obstructions(block, tech, placed, units):
 
 
 # ----------------------------------------------------------------------------
+# SRAM side edges
+# ----------------------------------------------------------------------------
+
+EDGE_BAND = 0.62                   # depth of the macro's open band at its pin edges
+
+
+def edge_band_obstructions(block, tech, placed, units):
+    """met4 over the open band between the pins' clear windows at each pin edge.
+
+    The macro's met4 obstruction between two pins starts 0.62 um inside the
+    edge and joins its body, so it is wide, and a wire on the edge track
+    beside it breaks spacing. Blocking the band in line with it leaves each
+    pin's clear window alone open.
+    """
+    layer = tech.findLayer("met4")
+    band = units.dbu_of(EDGE_BAND)
+    count = 0
+    for inst, *_ in placed:
+        master = inst.getMaster()
+        height = master.getHeight()
+        transform = inst.getTransform()
+        for box in master.getObstructions():
+            if box.getTechLayer() != layer:
+                continue
+            if box.yMin() == band:
+                y0, y1 = 0, band
+            elif box.yMax() == height - band:
+                y0, y1 = height - band, height
+            else:
+                continue
+            corners = [odb.Point(box.xMin(), y0), odb.Point(box.xMax(), y1)]
+            for corner in corners:
+                transform.apply(corner)
+            xs, ys = sorted(c.x() for c in corners), sorted(c.y() for c in corners)
+            odb.dbObstruction_create(block, layer, xs[0], ys[0], xs[1], ys[1])
+            count += 1
+    return count
+
+
+# ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 
@@ -383,6 +423,7 @@ def main():
     blocked = channel_blockages(block, columns, width, height, core, units)
     ports = place_ports(block, db.getTech(), port_spans(columns, width, height, core, units), units)
     obstructions = reserved_obstructions(block, db.getTech(), placed, units)
+    bands = edge_band_obstructions(block, db.getTech(), placed, units)
 
     used = size["cells_um2"] + size["tap_um2"] + size["macro_um2"]
     core_um2 = units.um(core.dx()) * units.um(core.dy())
@@ -395,7 +436,8 @@ def main():
         box = inst.getBBox()
         print(f"floorplan: {inst.getName()} {row} {column} {orient} at "
               f"{units.um(box.xMin()):.3f} {units.um(box.yMin()):.3f}")
-    print(f"floorplan: {len(blocked)} soft blockages, {obstructions} met4 obstructions, ports {ports}")
+    print(f"floorplan: {len(blocked)} soft blockages, {obstructions} met4 obstructions, "
+          f"{bands} SRAM edge band obstructions, ports {ports}")
 
     design.writeDef(target)
 

@@ -100,6 +100,8 @@ if ACCESS in ("edge_track", "edge_band"):
 
 placed = [(macro, "south", column, orient) for column, (macro, (_, orient, _)) in enumerate(zip(macros, MACROS))]
 print(f"sram_trial: {floorplan.reserved_obstructions(block, db.getTech(), placed, units)} met4 obstructions")
+if ACCESS == "edge_band":
+    print(f"sram_trial: {floorplan.edge_band_obstructions(block, db.getTech(), placed, units)} edge band obstructions")
 
 tcl("tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1")
 tcl(f"source {FLOW}/pdn.tcl")
