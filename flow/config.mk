@@ -116,11 +116,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PMA_RX_FLOW)/global_route.tcl
 # faults (R10: 237 after iteration 10, 801 after iteration 54).
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# Diodes inserted after global route abut padded cells, and the flow's
-# placement check then stops the run (DPL-0033). Antennas are repaired after
-# detailed route instead, the SRAM inputs among them, since the flow's LEF
-# copy gives them a gate area.
-export SKIP_ANTENNA_REPAIR = 1
+# Antennas are repaired in the project's global route step, where the
+# diodes are legalized with the chip's padding, and again after detailed
+# route for what is left.
 
 # ----------------------------------------------------------------------------
 # Die, power grid and chip rules
