@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          OPENSTA_EXE=$(shell command -v sta) \
          KLAYOUT_CMD=$(shell command -v klayout)
 
-.PHONY: synth floorplan place cts grt-step route final signoff checks ci-flow floorplan-check-bad sram-views sram-trial views clean-flow
+.PHONY: synth floorplan place cts grt-step route final eco signoff checks ci-flow floorplan-check-bad sram-views sram-trial views clean-flow
 
 # ----------------------------------------------------------------------------
 # Chip rules and SRAM views
@@ -97,6 +97,27 @@ route: sram-views
 final: route
 	$(ORFS) finish
 
+# The last timing misses and router faults are fixed on the routed block in
+# a variant of its own, from which sign-off and the views are taken
+ECO_FILES = 1_2_yosys.v 1_synth.sdc 5_route.sdc
+
+$(call RESULTS,eco)/6_final.odb: $(call RESULTS,base)/6_final.odb $(ROOT)/flow/eco.tcl
+	rm -rf $(call VARIANT,eco)
+	mkdir -p $(call VARIANT,eco)
+	cp $(call RESULTS,base)/6_final.odb $(call RESULTS,eco)/6_0_eco_in.odb
+	cp $(call RESULTS,base)/6_final.sdc $(call RESULTS,eco)/6_0_eco_in.sdc
+	cp $(addprefix $(call RESULTS,base)/,$(ECO_FILES)) $(call RESULTS,eco)/
+	$(ORFS) FLOW_VARIANT=eco ECO_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/base/5_route_drc.rpt \
+	  RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(call RESULTS,eco)/6_1_fill.sdc $(call RESULTS,eco)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: $(call RESULTS,eco)/6_final.odb
+
+# A clean checkout builds the routed block first
+$(call RESULTS,base)/6_final.odb:
+	$(MAKE) --no-print-directory final
+
 # ----------------------------------------------------------------------------
 # SRAM side-pin trial
 # ----------------------------------------------------------------------------
@@ -124,7 +145,8 @@ sram-trial: sram-views
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 
-FINAL     = $(call RESULTS,base)/6_final.odb
+FINAL_VARIANT ?= eco
+FINAL          = $(call RESULTS,$(FINAL_VARIANT))/6_final.odb
 FLOORPLAN = $(call RESULTS,base)/2_floorplan.odb
 PADDING   = --padding $(RULES)/padding.tcl
 
@@ -136,13 +158,13 @@ checks:
 	openroad -python -exit scripts/check_reserved_tracks.py $(FINAL) || status=1; \
 	TRUNK_DB=$(FINAL) openroad -exit scripts/check_clock_trunks.tcl || status=1; \
 	openroad -python -exit scripts/check_padding.py $(FINAL) $(PADDING) || status=1; \
-	CLOCK_DB=$(FINAL) openroad -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
+	CLOCK_DB=$(FINAL) CLOCK_FLOORPLAN_DB=$(FLOORPLAN) openroad -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
 	python3 scripts/scan_shift.py $(FINAL) || status=1; \
 	scripts/check_reset_x.sh $(call RESULTS,base)/1_2_yosys.v $(ROOT)/build/reset_x || status=1; \
 	exit $$status
 
-signoff: final
-	signoff run signoff/pma_rx.toml --out $(ROOT)/build/signoff/pma_rx; \
+signoff: $(FINAL)
+	signoff run signoff/pma_rx.toml -D variant=$(FINAL_VARIANT) --out $(ROOT)/build/signoff/pma_rx; \
 	status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 clean-flow:

@@ -149,7 +149,37 @@ test test_receive_errors_do_not_grow passes.
 The fix of DR-3 puts each SRAM edge 0.03 um from the line midway between two
 reserved tracks, on which a free met4 track runs. The first detailed route
 (run R07) stalled on 765 faults of non-sufficient metal on met4, all on the
-SRAM edges. Moving the edges midway between two free tracks (run R08) left
-822 such faults after the first iteration against 843 before, so the track
-under the edge is not their cause, and the edges were put back. The cause is
-still open.
+SRAM edges. The cause was found in run R09: the router ends a met4 wire on
+each side pin from that track with too little overlap across the pin. It is
+fixed by the edge track of DR-14.
+
+4 Findings after the Routing Trials
+===================================
+
+The runs of the routed block (R09 to R11), the flow's scripts and the kit's
+views were read again, and four more faults were shown. Each is fixed as
+the table gives.
+
+.. table:: Findings after the routing trials
+
+   =====  ======================================  ========  ==============================================  ==========================================
+   No.    Failing case                            Severity  Fix                                             Covered by
+   =====  ======================================  ========  ==============================================  ==========================================
+   DR-13  The met4 blockage on a reserved track   Serious   The blockage is the chip wire, 0.30 um on the   reserved-track check and its bad cases,
+          spans the whole keep-out, so the                  centre line, and the router's spacing gives     global-route resource in run R12
+          router's spacing holds block metal                the 0.45 um keep-out. The global route lifts
+          0.75 um from the line, and global                 the blockages while it works, since it reads
+          route's met4 resource is 21% of met3's.           the chip's tracks as a uniform grid.
+   DR-14  A wire on the edge track inside an      Serious   met4 is blocked on the band 0.62 um deep        SRAM side-pin trial (make sram-trial),
+          SRAM runs beside the macro's wide                 along each pin edge between the pins' clear     detailed route of the whole block
+          obstruction at 0.35 um, where 0.40 um             windows, so no wire runs along the edge past
+          is needed (424 faults in R11).                    a pin.
+   DR-15  Antenna repair after detailed route     Moderate  Antennas are repaired on the global route,      signoff antenna check, route after the
+          inserts 2,512 diodes and the route                where the diodes are legalized with the chip's  repair with no router fault
+          after it loses the access of two                  padding, so few are left for the repair after
+          SRAM pins (DRT-1231).                             detailed route.
+   DR-16  The logic sits packed in the middle     Moderate  With DR-13 the global route has no overflow     global route of run R12
+          of the band, and the global route                 and setup within 5% of the period, so the
+          overflows there (setup -3.20 ns on                placement density is kept.
+          its first route).
+   =====  ======================================  ========  ==============================================  ==========================================

@@ -351,16 +351,21 @@ The width of 397.5 um is 108 reserved pitches and 0.06 um, which is split
 between the two edges, so each edge lies 0.03 um from the midway line.
 
 The signal pins on the side edges are met4 rectangles of 1.06 x 0.38 um that
-lie across met4's direction. The router reaches each of them by a met4 wire
-along the edge that ends at the pin's centre, so the wire overlaps the pin
-by 0.19 um in y, and the router flags non-sufficient metal unless the
-overlap across is at least 0.232 um. The met4 track nearest each side edge
-is therefore moved from the midway line to 0.12 um inside the edge, which
-gives an overlap of 0.27 um. The wire must still clear the macro's met4
-obstruction 0.62 um inside the edge by 0.40 um (the spacing of a wide
-shape), so it leaves the pin along the edge and turns out of the macro
-before it reaches that obstruction. The moved track is set by the
-floorplan's track script and required by the floorplan check.
+lie across met4's direction. The macro leaves met4 open in a band 0.62 um
+deep along each pin edge. Its met4 obstruction between two pins starts
+0.6 um beyond each pin and joins the macro's body, so it is a wide shape
+that needs 0.40 um of spacing. Two measures give each pin a clean access:
+
+* The met4 track nearest each side edge is moved from the midway line to
+  0.12 um inside the edge. A via3 on the pin, or a met4 wire that ends on it,
+  then overlaps the pin by 0.27 um across, above the 0.232 um below which
+  the router flags non-sufficient metal.
+* The band between the pins' clear windows is blocked on met4 in line with
+  the macro's obstruction. A wire on the moved track would clear that
+  obstruction by only 0.35 um, so no wire may run along the edge past a pin.
+
+The moved track is set by the floorplan's track script and required by the
+floorplan check. The band blockages are drawn by the floorplan script.
 
 Soft placement blockages cover the read and write channels, so that the
 placer keeps the logic out of the channel mouths. The write channel of the
@@ -394,8 +399,12 @@ script. It writes the routing tracks, the clock-trunk layer settings, the
 padding list and a trimmed copy of the SRAM's LEF.
 
 * Every fourth met4 track (x = 0.46 + 3.68 k um) is reserved for the chip.
-  Outside the SRAMs the block has no met4 track there and a met4 obstruction
-  0.45 um to each side of it.
+  Outside the SRAMs the block has no met4 track there and a met4 blockage
+  of the chip wire's width, 0.30 um on the centre line, so that met4's
+  0.30 um spacing gives the 0.45 um keep-out. The global route lifts these
+  blockages while it works. It takes the remaining tracks as a uniform grid
+  of 1.227 um pitch and would charge each blockage with a track that is not
+  there.
 * Clock nets from the root through the last trunk buffer or gate route on
   met3 and met4.
 * Every cell with five or more signal pins (from Liberty, scan flops

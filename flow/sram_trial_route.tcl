@@ -14,6 +14,10 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(TRIAL_DIR)
 reserved_blockages_restore
 write_db $::env(TRIAL_DIR)/sram_trial_grt.odb
 
+set router_args {}
+if {[info exists ::env(TRIAL_ROUTER_ARGS)]} {
+  set router_args $::env(TRIAL_ROUTER_ARGS)
+}
 detailed_route -output_drc $::env(TRIAL_DIR)/sram_trial_drc.rpt \
-  -droute_end_iter $::env(TRIAL_ITERATIONS) -verbose 1
+  -droute_end_iter $::env(TRIAL_ITERATIONS) -verbose 1 {*}$router_args
 write_db $::env(TRIAL_DIR)/sram_trial_route.odb

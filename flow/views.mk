@@ -6,7 +6,7 @@
 # Sources and folders
 # ----------------------------------------------------------------------------
 
-FINAL_DB   ?= $(call RESULTS,base)/6_final.odb
+FINAL_DB   ?= $(FINAL)
 FINAL_GDS  ?= $(FINAL_DB:.odb=.gds)
 HANDOFF    ?= $(ROOT)/build/pma_rx/handoff
 PYTHON_EXE ?= python3

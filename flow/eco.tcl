@@ -1,0 +1,133 @@
+# ============================================================================
+# eco.tcl    Timing and router-fault ECO on the routed pma_rx
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(PMA_RX_ROOT)/flow/reserved_blockages.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's rules for each RC corner, slow cells with max RC and fast with min
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
+foreach {corner rc} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules.$rc.calibre
+  write_spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Cells before the edits
+# ----------------------------------------------------------------------------
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+reserved_blockages_lift
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Only new and resized cells are legalized, the rest stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+# Every net of a new, moved or resized cell, and every net that the last
+# detailed route left a fault on
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+set edited [dict size $nets]
+
+set faults 0
+if {[file exists $::env(ECO_DRC_REPORT)]} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $report] \n] {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      if {[$block findNet $name] ne "NULL" && ![dict exists $nets $name]} {
+        dict set nets $name 1
+        incr faults
+      }
+    }
+  }
+  close $report
+}
+puts "eco: $edited nets of edited cells and $faults nets with router faults are routed again"
+
+foreach name [dict keys $nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
+reserved_blockages_restore
+
+# ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
