@@ -97,9 +97,21 @@ export POST_CTS_TCL           = $(PMA_RX_FLOW)/cts.tcl
 export PRE_CTS_TCL            = $(PMA_RX_FLOW)/clock_layers.tcl
 export HOLD_SLACK_MARGIN     ?= 0.05
 
-# The stock tree, without its own rule on the root nets. The hook then moves
-# the root to the pin and the gates and SRAM pins onto the register tree.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# The stock tree serves clk_ring alone, on its root net and on the nets
+# behind its clock gates, which get no tree unless listed. The hook builds
+# clk_sym from the floorplan (flow/clock_tree.tcl). The root nets get no
+# rule of their own.
+RING_CLOCK_NETS = clk_ring \
+                  u_register_ring/u_coef_cdc/access_clk \
+                  u_register_ring/u_coef_cdc/read_clk \
+                  u_register_ring/u_config_cdc/transfer_clk \
+                  u_register_ring/u_registers/ctrl_clk \
+                  u_register_ring/u_registers/detect_clk \
+                  u_register_ring/u_registers/step_clk \
+                  u_register_ring/u_status_cdc/load_clk
+
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -clk_nets {$(strip $(RING_CLOCK_NETS))}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,37 +1,14 @@
 # ============================================================================
-# cts.tcl    Tree balancing and timing repair after the tree
+# cts.tcl    clk_sym tree and timing repair after the stock tree
 # ============================================================================
-
-source [file join [file dirname [info script]] cts_balance.tcl]
 
 # ----------------------------------------------------------------------------
 # clk_sym tree
 # ----------------------------------------------------------------------------
 
-# Root at the pin
-balance_root clk_sym
-
-# Gates next to their branch, one level shallower
-balance_flatten_gates
-balance_place_gates
-
-# Gates and SRAM pins on the register tree
-balance_taps clk_sym
-balance_sweep
-
-# The macro branch is gone, so its balancing buffers go too, and the root
-# drives the second level of the register tree
-balance_collapse_root clk_sym
-balance_skip_level clk_sym
-
-# Taps again on the shallower tree
-balance_taps clk_sym
-balance_sweep
-foreach pass {1 2} {
-  balance_taps clk_sym 0.08
-  balance_sweep
-}
-balance_pad clk_sym
+# The stock step builds only the clk_ring tree (CTS_ARGS), since the
+# builder cannot balance the gated and SRAM branches of clk_sym.
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 global_connect
 detailed_placement
