@@ -492,18 +492,91 @@ and their buffers are listed below.
 6 Clocking
 ==========
 
-clk_sym enters at the west edge in the middle of the logic band. Its trunk
-runs east along the band on met3 and met4 and branches to the rows of logic
-and to the sixteen SRAM clock pins (two per macro). A non-default rule of
-double width and spacing on the 318 trunk nets overflowed global route in
-the logic band (run R06), so the trunks use the default rule. clk_ring enters at the north edge in the ring
-gap and clocks only the register ring and the ring side of the crossings.
-Clock gates (sdlclkp) sit at the leaves of both trees.
-
 The AFE and PCS are clocked from the same root as this block, so the
-insertion delay is capped at 3.5 ns and the skew held within 0.6 ns at the
-slow corner, over every flop and every SRAM clock pin. Port budgets count
+insertion delay of clk_sym is capped at 3.5 ns and its skew at 0.6 ns at the
+slow corner, over every flop and every SRAM clock pin. The tree is built for
+3.0 ns and 0.4 ns, which leaves room for the routed wires. Port budgets count
 from the mean clock arrival at the registers.
+
+6.1 clk_sym tree
+----------------
+
+clk_sym enters at the west edge in the middle of the logic band. The tree is
+built by the flow's own clock-tree script from the floorplan: it finds the
+SRAMs, takes the logic band between the two SRAM rows and centres the trunk
+on it. At the slow corner a clkbuf_16 costs about 1 ns per pF of load and
+0.2 ns of its own, and a clkinv_16 little more than half of that, so the
+trunk is built of clkinv_16 and only the leaves are buffers. Every path
+passes an even number of inverters.
+
+The register trunk runs from an inverter beside the pin to the centre of
+the band, and from there to four spines and sixteen taps. Spines and taps
+split the registers into groups of equal count, each cut across the longer
+side of its group, and each inverter sits at the centroid of its group. The
+taps drive leaf buffers of at most 32 registers. A clock gate with the leaf
+below it takes about two trunk stages longer than a leaf buffer, so the
+gates have a trunk of their own: a second inverter beside the pin and four
+gate spines, each driving about 18 gates directly. Each gate (sdlclkp_4) is
+moved to the centroid of its registers and drives leaf buffers of at most
+32 of them, one for most gates.
+The eight SRAM clock pins at the band edges are sinks of the leaves like the
+registers. The other eight lie about 450 um outside the band, and each is
+driven by its own buffer at the band edge, fed from the nearest tap.
+
+The levels of the tree are as follows. Wire is the estimated length of
+each net that the level drives, and the delay is that of the level at the
+slow corner on placement parasitics (run R13).
+
+.. table:: clk_sym tree levels
+
+   ===========  ===========  =====  =======================  ==========  ==========
+   Level        Cell         Count  Drives                   Wire (um)   Delay (ns)
+   ===========  ===========  =====  =======================  ==========  ==========
+   Port         (buf_4)      1      both roots               short       0.29
+   Root         clkinv_16    1      centre                   1,488       0.29
+   Centre       clkinv_16    1      4 spines                 1,322       0.79
+   Spine        clkinv_16    4      4 taps                   779         0.26
+   Tap          clkinv_16    16     15 leaf or SRAM buffers  848         0.66
+   Leaf         clkbuf_16    240    31 registers             253         0.48
+   SRAM buffer  clkbuf_16    8      1 SRAM clock pin         369         0.45
+   Gate root    clkinv_16    1      4 gate spines            2,453       0.53
+   Gate spine   clkinv_16    4      18 gates                 1,738       0.97
+   Gate         sdlclkp_4    72     1 to 3 leaf buffers      13          0.50
+   Gated leaf   clkbuf_16    76     25 registers             360         0.40
+   ===========  ===========  =====  =======================  ==========  ==========
+
+The register path thus takes 2.77 ns and the gated path 2.69 ns on the
+average. The port net and the nets that the roots, spines, taps and gates
+drive (100 for clk_sym) are trunk nets and route on met3 and met4. A non-default
+rule of double width and spacing on the trunk nets overflowed global route
+in the logic band (run R06), so the trunks use the default rule.
+
+The measured tree of run R13 is as follows. The figures come from the
+project's clock-tree check over 9,409 flops and the 16 SRAM clock pins.
+
+.. table:: clk_sym insertion delay and skew (run R13)
+
+   =======================  ======  ===========  ===========  ==========
+   Parasitics               Corner  Min (ns)     Max (ns)     Skew (ns)
+   =======================  ======  ===========  ===========  ==========
+   Placement, after tree    ss      2.590        3.304        0.715
+   Placement, after tree    ff      1.098        1.525        0.426
+   =======================  ======  ===========  ===========  ==========
+
+The skew misses its cap. The latest sinks are the read-data registers of
+echo table 6, four of which the placer put 1 mm from the other 28, and the
+registers behind the four crossing gates, whose gates drive two or three
+leaf buffers. The earliest are the echo-tail coefficients, whose compact
+gated branches are 0.1 ns faster than a free leaf.
+
+6.2 clk_ring tree
+-----------------
+
+clk_ring enters at the north edge in the ring gap and clocks only the
+register ring and the ring side of the crossings. Its small tree is the
+tool's own, on the ring root and on the nets behind its seven gates. In run
+R13 it reached its 327 flops at 2.489 to 2.816 ns (skew 0.327 ns) at the
+slow corner on placement parasitics.
 
 7 Size
 ======
