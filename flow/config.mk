@@ -100,7 +100,8 @@ export HOLD_SLACK_MARGIN     ?= 0.05
 # The stock tree serves clk_ring alone, on its root net and on the nets
 # behind its clock gates, which get no tree unless listed. The hook builds
 # clk_sym from the floorplan (flow/clock_tree.tcl). The root nets get no
-# rule of their own.
+# rule of their own, and the long-wire repair is left out, because it
+# buffers every clock net, the unbuilt clk_sym too.
 RING_CLOCK_NETS = clk_ring \
                   u_register_ring/u_coef_cdc/access_clk \
                   u_register_ring/u_coef_cdc/read_clk \
@@ -110,7 +111,7 @@ RING_CLOCK_NETS = clk_ring \
                   u_register_ring/u_registers/step_clk \
                   u_register_ring/u_status_cdc/load_clk
 
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+export CTS_ARGS               = -sink_clustering_enable -apply_ndr none \
                                 -clk_nets {$(strip $(RING_CLOCK_NETS))}
 
 # ----------------------------------------------------------------------------
