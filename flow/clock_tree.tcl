@@ -14,6 +14,7 @@ set sram_master  sky130_sram_1kbyte_1rw1r_32x256_8
 # procedures below read are global.
 set ::clock_leaf_master sky130_fd_sc_hd__clkbuf_16
 set ::clock_leaf_size   32
+set ::clock_leaf_reach  [expr {600.0 * $dbu}]
 
 # An SRAM clock pin this far outside the logic band gets a buffer of its own
 set sram_reach_um 100.0
@@ -68,12 +69,21 @@ proc split_sinks {sinks groups} {
                  [split_sinks [lrange $sorted $cut end] [expr {$groups - $first}]]]
 }
 
-# Leaf buffers of at most leaf_size sinks on input_net
-proc clock_leaves {prefix sinks input_net} {
+# Leaf buffers of at most leaf_size sinks on input_net, each at the centroid
+# of its sinks. Leaves placed at a given point (beside a clock gate) also get
+# a group for each leaf_reach of the sinks' half perimeter.
+proc clock_leaves {prefix sinks input_net {at {}}} {
   set count [expr {int(ceil([llength $sinks] / double($::clock_leaf_size)))}]
+  if {[llength $at]} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [expr {max($count, int(ceil($span / $::clock_leaf_reach)))}]
+  }
   set index 0
   foreach group [split_sinks $sinks $count] {
-    lassign [centroid $group] x y
+    lassign [expr {[llength $at] ? $at : [centroid $group]}] x y
     set net [clock_buffer ${prefix}_[incr index] $::clock_leaf_master $x $y $input_net]
     foreach sink $group {
       [lindex $sink 2] connect $net
@@ -226,7 +236,9 @@ dict for {key pins} $channels {
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# Each gate moves to the middle of its registers and drives leaf buffers
+# Each gate moves to the middle of its registers. Its leaf buffers stand
+# beside it, because the gate is weak (about 4 ns/pF at ss) and a leaf is
+# not, so the long wire to registers placed far away hangs on a leaf.
 set gated_leaves 0
 set gated_nets 0
 set strong [[ord::get_db] findMaster $gate_master]
@@ -246,7 +258,7 @@ foreach sink $gates {
   lassign [centroid $below] x y
   $gate setLocation [expr {round($x)}] [expr {round($y)}]
   $gate setPlacementStatus PLACED
-  incr gated_leaves [clock_leaves ${clock_port}_gated_[incr gated_nets] $below $gated]
+  incr gated_leaves [clock_leaves ${clock_port}_gated_[incr gated_nets] $below $gated [list $x $y]]
   lappend moved_gates [list $x $y $iterm]
 }
 
