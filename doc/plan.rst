@@ -518,7 +518,10 @@ below it takes about two trunk stages longer than a leaf buffer, so the
 gates have a trunk of their own: a second inverter beside the pin and four
 gate spines, each driving about 18 gates directly. Each gate (sdlclkp_4) is
 moved to the centroid of its registers and drives leaf buffers of at most
-32 of them, one for most gates.
+32 of them, one for most gates. The gate is weak (about 4 ns per pF at the
+slow corner), so its leaf buffers stand beside it and carry the wire to
+registers placed far away, with one more leaf for each 600 um of the
+registers' half perimeter.
 The eight SRAM clock pins at the band edges are sinks of the leaves like the
 registers. The other eight lie about 450 um outside the band, and each is
 driven by its own buffer at the band edge, fed from the nearest tap.
@@ -541,11 +544,11 @@ slow corner on placement parasitics (run R13).
    SRAM buffer  clkbuf_16    8      1 SRAM clock pin         369         0.45
    Gate root    clkinv_16    1      4 gate spines            2,453       0.53
    Gate spine   clkinv_16    4      18 gates                 1,738       0.97
-   Gate         sdlclkp_4    72     1 to 3 leaf buffers      13          0.50
-   Gated leaf   clkbuf_16    76     25 registers             360         0.40
+   Gate         sdlclkp_4    72     1 to 4 leaf buffers      10          0.51
+   Gated leaf   clkbuf_16    86     22 registers             334         0.37
    ===========  ===========  =====  =======================  ==========  ==========
 
-The register path thus takes 2.77 ns and the gated path 2.69 ns on the
+The register path thus takes 2.76 ns and the gated path 2.66 ns on the
 average. The port net and the nets that the roots, spines, taps and gates
 drive (100 for clk_sym) are trunk nets and route on met3 and met4. A non-default
 rule of double width and spacing on the trunk nets overflowed global route
@@ -559,15 +562,14 @@ project's clock-tree check over 9,409 flops and the 16 SRAM clock pins.
    =======================  ======  ===========  ===========  ==========
    Parasitics               Corner  Min (ns)     Max (ns)     Skew (ns)
    =======================  ======  ===========  ===========  ==========
-   Placement, after tree    ss      2.590        3.304        0.715
-   Placement, after tree    ff      1.098        1.525        0.426
+   Placement, after tree    ss      2.590        3.215        0.626
+   Placement, after tree    ff      1.098        1.423        0.325
    =======================  ======  ===========  ===========  ==========
 
-The skew misses its cap. The latest sinks are the read-data registers of
-echo table 6, four of which the placer put 1 mm from the other 28, and the
-registers behind the four crossing gates, whose gates drive two or three
-leaf buffers. The earliest are the echo-tail coefficients, whose compact
-gated branches are 0.1 ns faster than a free leaf.
+The skew misses its cap by 0.026 ns. The latest sinks are the read-data
+registers of echo table 6, four of which the placer put 1 mm from the other
+28, and the earliest are the echo-tail coefficients, whose compact gated
+branches are about 0.1 ns faster than a free leaf.
 
 6.2 clk_ring tree
 -----------------
@@ -575,7 +577,7 @@ gated branches are 0.1 ns faster than a free leaf.
 clk_ring enters at the north edge in the ring gap and clocks only the
 register ring and the ring side of the crossings. Its small tree is the
 tool's own, on the ring root and on the nets behind its seven gates. In run
-R13 it reached its 327 flops at 2.489 to 2.816 ns (skew 0.327 ns) at the
+R13 it reached its 327 flops at 2.490 to 2.818 ns (skew 0.328 ns) at the
 slow corner on placement parasitics.
 
 7 Size
