@@ -554,8 +554,10 @@ drive (100 for clk_sym) are trunk nets and route on met3 and met4. A non-default
 rule of double width and spacing on the trunk nets overflowed global route
 in the logic band (run R06), so the trunks use the default rule.
 
-The measured tree of run R13 is as follows. The figures come from the
-project's clock-tree check over 9,409 flops and the 16 SRAM clock pins.
+The measured tree of run R13 is as follows. The figures on placement
+parasitics come from the project's clock-tree check over 9,409 flops and
+the 16 SRAM clock pins, those on global-route parasitics from the same
+measure in the global route step.
 
 .. table:: clk_sym insertion delay and skew (run R13)
 
@@ -564,12 +566,18 @@ project's clock-tree check over 9,409 flops and the 16 SRAM clock pins.
    =======================  ======  ===========  ===========  ==========
    Placement, after tree    ss      2.590        3.215        0.626
    Placement, after tree    ff      1.098        1.423        0.325
+   Global route             ss      2.784        3.497        0.713
+   Global route             ff      1.205        1.625        0.419
    =======================  ======  ===========  ===========  ==========
 
-The skew misses its cap by 0.026 ns. The latest sinks are the read-data
-registers of echo table 6, four of which the placer put 1 mm from the other
-28, and the earliest are the echo-tail coefficients, whose compact gated
-branches are about 0.1 ns faster than a free leaf.
+The skew misses its cap, by 0.026 ns on placement parasitics and by 0.113
+ns on global-route parasitics, and the latest sink reaches the insertion
+cap on global-route parasitics. On placement parasitics the latest sinks are
+the read-data registers of echo table 6, four of which the placer put 1 mm
+from the other 28, and the earliest are the echo-tail coefficients, whose
+compact gated branches are about 0.1 ns faster than a free leaf. On
+global-route parasitics the gated path grows by 0.33 ns and the register
+path by 0.17 ns, so the gate trunk must be balanced on routed wire.
 
 6.2 clk_ring tree
 -----------------
