@@ -23,11 +23,13 @@ set sram_reach_um 100.0
 # Helpers
 # ----------------------------------------------------------------------------
 
-# New buffer or inverter at x y (dbu) on input_net, returning its output net
+# New buffer or inverter at x y (dbu) on input_net, returning its output net.
+# The net takes the cell's name with _net added, since a Verilog netlist
+# cannot hold a net and an instance of one name.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -210,7 +212,7 @@ foreach group [split_sinks $free 4] {
 set leaves 0
 foreach tap $taps {
   lassign $tap x y net part
-  incr leaves [clock_leaves [$net getName]_leaf $part $net]
+  incr leaves [clock_leaves [[[$net getFirstOutput] getInst] getName]_leaf $part $net]
 }
 
 # SRAM pins beyond the band, one buffer for each read channel at the band edge
