@@ -50,6 +50,11 @@ and the gate drives only short wire::
 
 The stock tree step's long-wire repair buffered the flat clk_sym net before
 the hook could build its tree (162 buffers in one net), so it is left out.
+The first builds also gave each tree buffer and its output net one name,
+which a Verilog netlist cannot hold (iverilog stopped on them in the scan
+shift simulation). The nets now carry the suffix _net (commit 619990d), and
+the tree was built again from that commit with the same clock figures and
+the same repair. The global route step ran on the build before the rename.
 
 Results
 =======
@@ -123,6 +128,7 @@ and met2, in boxes of 8 to 11 um on average, which is pin access by size but
 was not checked pin by pin. The figures on global-route parasitics are not
 the project's check, which reads placement parasitics from a database
 without its route; they are the same measure (late rising arrival, 5%
-derate, every flop and SRAM clock pin) taken in the step's session. The scan chains were
-not traced after the gates moved, although the tree changes no scan
-connection.
+derate, every flop and SRAM clock pin) taken in the step's session. The scan shift simulation on the rebuilt 4_cts.odb passed::
+
+   scan_shift: 12 chains of 810 810 810 810 810 810 810 810 810 810 810 810 flops, 2 lockup latches, 826 shifts in 56 s
+   scan_shift: every chain shifts in order
