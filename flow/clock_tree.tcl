@@ -191,19 +191,16 @@ set centre_net [clock_buffer ${clock_port}_centre $trunk_master $band_x $band_y 
 
 # Spine and taps by equal shares of the free sinks
 set free [concat $registers $sram_near]
-set spine {}
+set spines 0
 set taps {}
-set index 0
 foreach group [split_sinks $free 4] {
   lassign [centroid $group] x y
-  set net [clock_buffer ${clock_port}_spine_[incr index] $trunk_master $x $y $centre_net]
-  lappend spine [list $x $y $net]
+  set net [clock_buffer ${clock_port}_spine_[incr spines] $trunk_master $x $y $centre_net]
   foreach part [split_sinks $group 4] {
     lassign [centroid $part] x y
     lappend taps [list $x $y [clock_buffer ${clock_port}_tap_[expr {[llength $taps] + 1}] $trunk_master $x $y $net] $part]
   }
 }
-
 
 # ----------------------------------------------------------------------------
 # Leaves
@@ -215,23 +212,13 @@ foreach tap $taps {
   incr leaves [clock_leaves [[[$net getFirstOutput] getInst] getName]_leaf $part $net]
 }
 
-# SRAM pins beyond the band, one buffer for each read channel at the band edge
+# SRAM pins beyond the band, each on a buffer at the band edge below it
 set sram_buffers 0
-set channels {}
 foreach pin $sram_far {
   lassign $pin x y iterm
   set edge [expr {$y > $band_top ? $band_top : $band_bottom}]
-  set key [expr {round($x / (100.0 * $dbu))}],$edge
-  dict lappend channels $key $pin
-}
-dict for {key pins} $channels {
-  lassign [centroid $pins] x y
-  set edge [lindex [split $key ,] 1]
   set tap [nearest $x $edge $taps]
-  set net [clock_buffer ${clock_port}_sram_[incr sram_buffers] $::clock_leaf_master $x $edge [lindex $tap 2]]
-  foreach pin $pins {
-    [lindex $pin 2] connect $net
-  }
+  $iterm connect [clock_buffer ${clock_port}_sram_[incr sram_buffers] $::clock_leaf_master $x $edge [lindex $tap 2]]
 }
 
 # ----------------------------------------------------------------------------
@@ -277,5 +264,5 @@ foreach group [split_sinks $moved_gates 4] {
   }
 }
 
-puts "clock_tree: [llength $spine] spine buffers, [llength $taps] taps, $leaves leaf buffers,\
+puts "clock_tree: $spines spine buffers, [llength $taps] taps, $leaves leaf buffers,\
       $sram_buffers SRAM buffers, $gate_spines gate spines, $gated_leaves leaf buffers below gates"
