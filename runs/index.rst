@@ -22,5 +22,6 @@ stage's corner, area is the flow's design area.
    R09    7be79ac    detailed route trials    not read    not read    not read     0           228    not read      r09
    R10    7be79ac    detailed route, stopped  -0.212      -0.9        met          0           801    not read      r10
    R11    fdeedd0    detailed route, stopped  -0.90       -294.8      +0.04        5 cells     424    not read      r11
+   R12    d090eb0    global route, trials     -0.38       -11.31      +0.02        0           1      not read      r12
    R13    3413402    global route             -0.77       -112.4      +0.05        0           n/a    not read      r13
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========
