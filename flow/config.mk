@@ -124,14 +124,17 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PMA_RX_FLOW)/global_route.tcl
 # make route), since the stock step stops on the overflow that it leaves
 # (run R11).
 
-# The faults against the SRAM's met4 obstruction (run R09) stall the router
-# after about ten iterations, and later iterations only slow down and add
-# faults (R10: 237 after iteration 10, 801 after iteration 54).
-export DETAILED_ROUTE_END_ITERATION = 20
+# The faults at the SRAM side edges level off after 12 to 15 iterations,
+# and later ones only add to them (R11: 235 after 12, 424 after 20; R14: 290
+# after 15, 312 after 20).
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # Antennas are repaired in the project's global route step, where the
-# diodes are legalized with the chip's padding, and again after detailed
-# route for what is left.
+# diodes are legalized with the chip's padding. The repair after detailed
+# route is skipped, because its reroute doubled the faults at the SRAM side
+# edges (R14: 312 before it, 617 after, with 123 antennas found), so what is
+# left is reported by signoff's antenna check.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
 # Die, power grid and chip rules
