@@ -498,6 +498,28 @@ and their buffers are listed below.
    Core edge   csb1 (tied)                 1     none
    ==========  ==========================  ====  ======
 
+5.7 Routing
+-----------
+
+Global route is a step of the flow's own. It lifts the reserved-track
+blockages while the global router works (section 5.3), routes, repairs
+design and timing on the global-route parasitics, legalizes and routes
+afresh. Antennas are then repaired on that route with a ratio margin of 30%,
+in up to five rounds, and the diodes are legalized with the chip's padding
+before an incremental route. The blockages are put back before the
+database is written, so that the detailed router keeps met4's spacing from
+them. On the frozen netlist the step leaves no overflow and setup within
+0.4 ns of the period (run R12).
+
+Detailed route stops after 15 iterations, where its faults at the SRAM side
+edges level off, and no antenna repair follows it, because the reroute
+after such a repair doubled those faults (run R14). An ECO stage on the
+routed block (flow/eco.tcl, make eco) extracts parasitics at both corners,
+repairs design, setup and hold, legalizes the new and resized cells only,
+and routes again the nets of edited cells and the nets that the detailed
+route left a fault on. Sign-off and the hand-off views are taken from its
+database.
+
 6 Clocking
 ==========
 

@@ -87,6 +87,8 @@ trial show the block's faults.
    (a) Kit tracks, no moved track                     193       NS Metal (3 iterations)
    (b) Edge track and met4 band between the windows   1         met4 spacing, adjacent pins
    (c) As (b), via-in-pin on met3 and met4            1         the same fault
+   (d) As (b), band held 0.05 um back from windows    175       met4 spacing and shorts
+   (e) Kit tracks less the one at each edge           170       169 NS Metal (7 iterations)
    =================================================  ========  ==============================
 
 The faults of the first row are the block's: a wire on the moved track
