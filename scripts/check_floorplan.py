@@ -23,6 +23,7 @@ TRACK_PITCH = 0.92
 RESERVED_EVERY = 4
 RESERVED_HALF_WIDTH = 0.45
 CHIP_WIRE_HALF_WIDTH = 0.15        # the flow's blockage on a reserved track
+PADDING_FILLER = re.compile(r"__(fill|decap|tapvpwrvgnd)_\w+$")
 TOP_LAYER = "met4"
 SCAN_TWIN = re.compile(r"^(sky130_fd_sc_hd__)((df|edf|dlclkp)\w*)$")
 SCAN_DATA_PIN = "SCD"
@@ -310,10 +311,13 @@ def check_padding(check, block, padding_path, dbu):
     if off_grid:
         print(f"note  padding: {off_grid} cells are off the site grid, so it is judged after legalization")
         return
+    # Fill, decap and tap cells may stand in the padding sites
     rows = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or inst.getPlacementStatus() not in ("PLACED", "LEGAL", "FIXED", "FIRM", "LOCKED"):
+            continue
+        if PADDING_FILLER.search(master.getName()) or master.getType() == "CORE_WELLTAP":
             continue
         box = inst.getBBox()
         rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
