@@ -79,3 +79,54 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_ring.u_coef_cdc.done", "u_register_ring.u_coef_cdc.pending",
+          "u_register_ring.u_config_cdc.acknowledge", "u_register_ring.u_config_cdc.request",
+          "u_register_ring.u_status_cdc.acknowledge", "u_register_ring.u_status_cdc.ready_flag",
+          "u_register_ring.u_status_cdc.request"]
+reason = "request and acknowledge flags of the configuration, status and coefficient transfers, each into a wrapped two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sym_n"]
+to     = ["u_sym_reset.stage1", "u_sym_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous symbol reset, asserted at once and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous ring reset, asserted at once and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.u_config_cdc.config_transfer"]
+to     = ["u_register_ring.u_config_cdc.active_ctrl", "u_register_ring.u_config_cdc.active_detect",
+          "u_register_ring.u_config_cdc.active_step"]
+reason = "configuration word held in its transfer register while the synchronized request loads it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.u_coef_cdc.access_transfer"]
+to     = ["u_register_ring.u_coef_cdc.coef_addr", "u_register_ring.u_coef_cdc.coef_wdata",
+          "u_register_ring.u_coef_cdc.coef_write"]
+reason = "coefficient access held in its transfer register while the synchronized request takes it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.u_coef_cdc.result_transfer"]
+to     = ["u_register_ring.u_coef_cdc.read_data"]
+reason = "coefficient read result held while the synchronized done flag takes it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.u_status_cdc.snapshot"]
+reason = "status snapshot held while the synchronized ready flag takes it"

@@ -11,15 +11,14 @@ its own. The block is built flat on sky130hd with eight
 sky130_sram_1kbyte_1rw1r_32x256_8 macros, for 75 MHz at ss, 1.60 V, 100 C
 with 5% OCV.
 
-![pma_rx after global route](runs/r06_global_route.png)
+![pma_rx after detailed route](runs/r15_detailed_route.png)
 
-The block is **not signed off**. The RTL is frozen at commit 9a8035f, with
-the FFE tap leak as its last change, and the outline is held at the 44%
-outline of that netlist. The first pass of the frozen netlist (run R11)
-reached detailed routing, which ends with 424 met4 faults against the SRAMs'
-own obstruction on their side edges (runs R09 and R11). met1 to met3 route
-clean. There is no final database, GDS or full signoff run yet, and the
-clock tree is over its caps.
+The block is **not signed off**. The RTL is frozen at commit 9a8035f, and
+the first full pass of the frozen netlist (run R15) reached a final database
+and GDS. Its detailed route leaves 290 met4 faults at the SRAMs' side edges
+(the ends of the pins' clear windows), clk_sym's skew is 0.09 ns over its
+cap, and the clock trunks take met1 and met2 beyond pin access. The signoff
+verdict of R15 and every failing item are in signoff/pending and run R15.
 
 ## Targets
 
@@ -27,21 +26,20 @@ The table gives each target against the latest measurement.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol clock at ss, placed | 13.333 ns, WNS -0.67 ns or better at placement | +0.005 ns after the tree, placement parasitics | R11 | 7be79ac |
-| Symbol clock at ss, global route | 13.333 ns | -0.90 ns, TNS -294.8 ns, hold +0.04 ns (global-route parasitics) | R11 | fdeedd0 |
-| Symbol clock at ss, signed off | 13.333 ns, setup and hold at ss and ff | not signed off | | |
-| Detailed route | no router fault | 424 met4 faults at the SRAM side edges after 20 iterations; the route after antenna repair stopped on DRT-1231 with 670 | R11 | fdeedd0 |
+| Symbol clock at ss, global route | 13.333 ns, within 5% at global route | -0.39 ns, TNS -16.42 ns, hold +0.06 ns (global-route parasitics), no overflow | R15 | e119c2e |
+| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | SIGNOFF_SLACK | R15 | d74a345 |
+| Detailed route | no router fault | 290 met4 faults at the SRAM side edges after 15 iterations, 5 met3 | R15 | d74a345 |
 | Throughput | 1 symbol a cycle, transmit and receive | 1.000 | bench, test=workload | 9a8035f |
 | Receive latency | 32 cycles at most | 26 | bench, test=workload | 9a8035f |
 | Size | about 38,000 cells, ceiling 76,000 | 87,902 mapped cells at freeze (Yosys's count, SRAMs aside), TAIL_TAPS = 48 | R11 | 9a8035f |
-| Starting utilization | 44% | 44.03% | R11 | 7be79ac |
+| Starting utilization | 44% | 44.04% (45.61% final) | R15 | d74a345 |
 | Outline | 1.6:1, die at most 5,326,000 um2 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze | R11 | 7be79ac |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.531 ns, 0.748 ns at ss (placement parasitics) | R11 | 7be79ac |
-| Static IR drop | 3% per rail | not run | | |
-| Reserved met4 tracks | no block shape on them | floorplan check clean on the placed block | R11 | 7be79ac |
-| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | not measured on a routed block | | |
-| Scan | 12 chains within one flop | 4 x 810 and 8 x 809 flops, shift simulation passes | R06 | ebf8f3b |
-| Padding | one site beside each listed cell | floorplan check clean on the placed block | R03 | eaa3cc7 |
+| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | 2.713 to 3.403 ns, skew 0.690 ns at ss; 1.147 to 1.648 ns, 0.501 ns at ff (extracted) | R15 | d74a345 |
+| Static IR drop | 3% per rail | SIGNOFF_IR | R15 | d74a345 |
+| Reserved met4 tracks | no block shape within 0.45 um | 0 misses on the final layout | R15 | d74a345 |
+| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 1,650 um of met1 and 4,757 um of met2 beyond pin access on 122 trunk nets | R15 | d74a345 |
+| Scan | 12 chains within one flop | 12 x 810 flops on the final layout | R15 | d74a345 |
+| Padding | one site beside each listed cell | 0 misses, 13,434 padded cells on the final layout | R15 | d74a345 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two proved equivalent), 20 of 20 | signoff --only mutants | 67be57c |
 
 The block is about 2.3 times its planned size and over the 76,000 cells that
@@ -90,16 +88,18 @@ It runs three legs side by side and prints `N passed, N failed`:
   check on the floorplan and the placed block and on its bad case, and
   `signoff run --early` on the placed database
 
-On a clean clone with an empty HOME, at commit 8c1ed7f, CI passed all three
-legs in 758 s on the machine's 15 cores.
+On a clean clone with an empty HOME, at commit d74a345, CI passed all three
+legs in 1,303 s, beside a 14-thread routing run on the machine's 15 cores.
 
 ## Build
 
 ```
 make place                 # synthesis, floorplan, scan stitch, placement and resizing
 make final                 # clock tree, routing, fill and GDS
+make eco                   # ECO stage on the routed block (variant eco)
 make checks                # the project's checks of the final layout
-make signoff               # make final, then signoff and the project's checks
+make signoff               # make eco, then signoff and the project's checks
+make sram-trial            # one SRAM column pair routed alone (TRIAL_ACCESS=...)
 make floorplan-check-bad   # the floorplan check on its bad cases
 make views                 # hand-off views of the final layout, each read back
 TIMING_ODB=... openroad -exit scripts/place_timing.tcl
@@ -111,22 +111,22 @@ build/ is a work folder that the flow fills and that is never committed.
 
 Every item below is open.
 
-* Detailed routing leaves met4 spacing faults and shorts against the SRAMs'
-  own wide met4 obstruction on their side edges, 228 to 424 after 8 to 20
-  iterations (runs R09 to R11). The router runs the wire that leaves a
-  side pin past the next obstruction before it turns out of the macro. The
-  faults of non-sufficient metal that stalled R07 are gone. Signoff's
-  routing check allows no router marker.
-* clk_sym's insertion delay and skew are over the 3.5 ns and 0.6 ns caps
-  (3.531 ns and 0.748 ns at ss on placement parasitics, run R11). A tree
-  built from the floorplan is being written and is not in the flow.
-* Global route ends with a few routing cells one track over, so global
-  route is a step of the project's own that repairs on the first route and
-  routes afresh (run R11). Setup was -0.90 ns after it, and no ECO stage
-  mends timing after detailed routing yet.
-* The full signoff run in both modes and corners, the IR drop and the
-  project's checks on the final layout have not been run on a routed
-  frozen block.
+* Detailed routing leaves about 290 met4 faults at the SRAMs' side edges
+  (runs R14 and R15). A met4 shape on the edge track reaches about 0.49 um
+  beyond its pin, 0.11 um short of the met4 band between the pins' clear
+  windows and of the corner of the macro's obstruction. The band ended the
+  wires that ran along the edge past the pins (R11), and three other
+  accesses failed on the SRAM trial (R12). The orientation fallback of the
+  design review has not been tried. Signoff's routing check allows no
+  router marker.
+* clk_sym's skew is 0.690 ns at ss on extracted parasitics, 0.09 ns over
+  its cap, with insertion delay within 3.5 ns (R15).
+* The detailed router takes met1 and met2 on the clock trunk nets beyond
+  pin access (1,650 um and 4,757 um, R15).
+* No antenna repair follows detailed route, because its reroute doubled the
+  SRAM edge faults (R14). The global route's repair leaves 2 nets.
+* The ECO stage (flow/eco.tcl) and the signoff run of its database are
+  recorded in R16 where they ran.
 * The block is about 2.3 times its planned size (runs R01, R02 and R11).
 * Mutants 14 and 25 (registers that lose their reset) survive in signoff's
   count. tb/lost_reset.sh proves both equivalent with ABC's dprove over the
