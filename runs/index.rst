@@ -25,5 +25,6 @@ stage's corner, area is the flow's design area.
    R12    d090eb0    global route, trials     -0.38       -11.31      +0.02        0           1      not read      r12
    R13    3413402    global route             -0.77       -112.4      +0.05        0           n/a    not read      r13
    R14    0c6b7fa    detailed route, stopped  -0.38       -11.31      +0.02        0           312    not read      r14
-   R15    d74a345    GDS, signoff             -0.39       -16.42      +0.06        0           290    2,353,860     r15
+   R15    d74a345    GDS, signoff             -0.480      -0.48       met          0           290    2,353,860     r15
+   R16    a96c750    ECO, stopped             -0.48       -0.48       +0.06        0           n/a    not read      r16
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

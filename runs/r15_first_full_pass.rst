@@ -97,7 +97,30 @@ met1 and met2 on trunk nets far from their pins, for example 273 um of met2
 on clk_ring. The global route holds them to met3 and met4, and no setting
 holds the detailed router to them yet.
 
+Signoff
+=======
+
+signoff run signoff/pma_rx.toml -D variant=base read R15's final database
+and GDS. The crossings were listed by scheme during the run (commit after
+d74a345) and checked again alone on the same layout (9 of 9).
+
+.. table:: Signoff of R15 by check
+
+   ===========  =======  =====================================================
+   Check        Result   Figure
+   ===========  =======  =====================================================
+   lock, design, size, bench, coverage, structure, equiv, mutants, gatesim, rtl  pass
+   placement, macros, grid, parasitics, corners, power, constrained, sdc, exceptions  pass
+   ir           pass     0.90% on VDD, 0.88% on VSS
+   crossings    fail     224 crossings not listed; 9 of 9 once listed
+   slack        fail     setup -0.480 ns at 1 of 19,986 endpoints (func, ss); hold met
+   electrical   fail     330 pins over slew (2.808 ns), 25 over capacitance at ss
+   clocks       fail     clock slew 510.88 ps at tt against 150 ps, 2,315 pins
+   antenna      fail     99 nets, worst ratio 5,528 on met4 at an SRAM wmask0 pin
+   routing      fail     260 met4 spacing, 25 met4 shorts, 5 met3 spacing
+   ===========  =======  =====================================================
+
 Not run
 =======
 
-The ECO stage and the signoff run of its database are in R16.
+The ECO stage on this database is R16.

@@ -27,7 +27,7 @@ The table gives each target against the latest measurement.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Symbol clock at ss, global route | 13.333 ns, within 5% at global route | -0.39 ns, TNS -16.42 ns, hold +0.06 ns (global-route parasitics), no overflow | R15 | e119c2e |
-| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | SIGNOFF_SLACK | R15 | d74a345 |
+| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup -0.480 ns at one endpoint of 19,986 (func, ss), hold met at ss and ff (signoff, extracted) | R15 | d74a345 |
 | Detailed route | no router fault | 290 met4 faults at the SRAM side edges after 15 iterations, 5 met3 | R15 | d74a345 |
 | Throughput | 1 symbol a cycle, transmit and receive | 1.000 | bench, test=workload | 9a8035f |
 | Receive latency | 32 cycles at most | 26 | bench, test=workload | 9a8035f |
@@ -35,7 +35,7 @@ The table gives each target against the latest measurement.
 | Starting utilization | 44% | 44.04% (45.61% final) | R15 | d74a345 |
 | Outline | 1.6:1, die at most 5,326,000 um2 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze | R11 | 7be79ac |
 | Insertion delay, skew | 3.5 ns, 0.6 ns at ss | 2.713 to 3.403 ns, skew 0.690 ns at ss; 1.147 to 1.648 ns, 0.501 ns at ff (extracted) | R15 | d74a345 |
-| Static IR drop | 3% per rail | SIGNOFF_IR | R15 | d74a345 |
+| Static IR drop | 3% per rail | 0.90% on VDD, 0.88% on VSS (signoff, from the chip's met5 crossings) | R15 | d74a345 |
 | Reserved met4 tracks | no block shape within 0.45 um | 0 misses on the final layout | R15 | d74a345 |
 | Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 1,650 um of met1 and 4,757 um of met2 beyond pin access on 122 trunk nets | R15 | d74a345 |
 | Scan | 12 chains within one flop | 12 x 810 flops on the final layout | R15 | d74a345 |
