@@ -102,15 +102,16 @@ Signoff
 
 signoff run signoff/pma_rx.toml -D variant=base read R15's final database
 and GDS. The crossings were listed by scheme during the run (commit after
-d74a345) and checked again alone on the same layout (9 of 9).
+d74a345) and checked again alone on the same layout (9 of 9). lock, design,
+size, bench, coverage, structure, equiv, mutants, gatesim, rtl, placement,
+macros, grid, parasitics, corners, power, constrained, sdc and exceptions
+passed. The other checks are as follows.
 
 .. table:: Signoff of R15 by check
 
    ===========  =======  =====================================================
    Check        Result   Figure
    ===========  =======  =====================================================
-   lock, design, size, bench, coverage, structure, equiv, mutants, gatesim, rtl  pass
-   placement, macros, grid, parasitics, corners, power, constrained, sdc, exceptions  pass
    ir           pass     0.90% on VDD, 0.88% on VSS
    crossings    fail     224 crossings not listed; 9 of 9 once listed
    slack        fail     setup -0.480 ns at 1 of 19,986 endpoints (func, ss); hold met
