@@ -121,10 +121,20 @@ The same fault is the third of the first row. Each macro has 14 such pairs
 on its read-write edge (gaps of 0.30 or 0.98 um), and one of them faulted.
 Idea (c) adds the router's via-in-pin setting for met3 and met4, which
 changed nothing. The router's pin-access code (FlexPA, where it builds the
-access points of a pin) applies that setting to standard-cell pins only. Idea
-(b) is taken into the block's floorplan, and the whole block's detailed
-route is the test of it. Faults left at such pairs are rerouted by the ECO
-stage.
+access points of a pin) applies that setting to standard-cell pins only.
+
+Idea (d) held the band 0.05 um back from each window, so that a via3 on a
+met3 track 0.34 um off a pin's centre would clear it. It left a slit that
+the router filled, and 175 faults. Idea (e) removed the track 0.03 um inside
+each side edge, so that only the access along the pin's axis would be left,
+and the router still ended its wires on the pins with too little overlap
+(169 NS Metal after seven iterations, when the run was stopped). Both ran
+with a local change to flow/floorplan.py or flow/make_tracks.tcl that was
+not kept, so make sram-trial offers only the accesses edge_track, kit and
+edge_band.
+
+Idea (b) is taken into the block's floorplan, and the whole block's
+detailed route is the test of it (runs R14 and R15).
 
 Not run
 =======
