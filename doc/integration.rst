@@ -82,7 +82,8 @@ its log. The logs of every step stay in the work folder.
    make views
    make views FINAL_DB=build/.../6_final.odb FINAL_GDS=build/.../6_final.gds HANDOFF=build/...
 
-FINAL_DB defaults to the base variant's 6_final.odb, FINAL_GDS to the GDS
+FINAL_DB defaults to the 6_final.odb of the variant that sign-off reads
+(FINAL_VARIANT, eco unless set), FINAL_GDS to the GDS
 beside the database, and HANDOFF to build/pma_rx/handoff. A single view is
 built by naming its file as the target. The generators are in scripts/views/,
 and the same database gives the same files on every run.
@@ -105,6 +106,24 @@ The views are listed below.
    pma_rx_func.sdc   functional mode constraints                 OpenSTA, with pma_rx.v at both corners
    pma_rx_shift.sdc  scan shift mode constraints                 OpenSTA, with pma_rx.v at both corners
    ================  ==========================================  =============================================
+
+The views were last built from the final database of run R15 (make views
+FINAL_VARIANT=base), which is not signed off: its route has 290 router
+faults at the SRAM side edges and seven shorts between SRAM pin nets, and
+the ECO stage did not complete (run R16). Every read-back passed, in 7
+minutes on 4 threads. The clock arrivals that the hand-off SDCs hold, the
+earliest and latest at the reference registers, are as follows.
+
+.. table:: Clock arrival at the port registers, run R15
+
+   ========  ======  ===============  ===============
+   Clock     Mode    ss, max RC (ns)  ff, min RC (ns)
+   ========  ======  ===============  ===============
+   clk_sym   func    2.662 to 2.942   1.038 to 1.147
+   clk_sym   shift   2.662 to 2.942   1.038 to 1.147
+   clk_ring  func    2.231 to 2.465   0.796 to 0.879
+   clk_ring  shift   2.231 to 2.465   0.796 to 0.879
+   ========  ======  ===============  ===============
 
 The SRAM has only a typical view (TT, 1.8 V, 25 C), which stands in at both
 corners. Every figure that rests on the SRAM's timing is therefore an
