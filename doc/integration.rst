@@ -112,7 +112,7 @@ FINAL_VARIANT=base), which is not signed off: its route has 290 router
 faults at the SRAM side edges and seven shorts between SRAM pin nets, and
 the ECO stage did not complete (run R16). Every read-back passed, in 7
 minutes on 4 threads. The clock arrivals that the hand-off SDCs hold, the
-earliest and latest at the reference registers, are as follows.
+early and late arrival at the reference register, are as follows.
 
 .. table:: Clock arrival at the port registers, run R15
 
