@@ -145,7 +145,10 @@ sram-trial: sram-views
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 
-FINAL_VARIANT ?= eco
+# The ECO stage stops in its detailed route (run R16), so sign-off, the
+# checks and the views read the routed block itself until it completes.
+# FINAL_VARIANT=eco takes the ECO's database.
+FINAL_VARIANT ?= base
 FINAL          = $(call RESULTS,$(FINAL_VARIANT))/6_final.odb
 FLOORPLAN = $(call RESULTS,base)/2_floorplan.odb
 PADDING   = --padding $(RULES)/padding.tcl

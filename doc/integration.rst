@@ -83,7 +83,7 @@ its log. The logs of every step stay in the work folder.
    make views FINAL_DB=build/.../6_final.odb FINAL_GDS=build/.../6_final.gds HANDOFF=build/...
 
 FINAL_DB defaults to the 6_final.odb of the variant that sign-off reads
-(FINAL_VARIANT, eco unless set), FINAL_GDS to the GDS
+(FINAL_VARIANT, base unless set, or eco for the ECO stage's), FINAL_GDS to the GDS
 beside the database, and HANDOFF to build/pma_rx/handoff. A single view is
 built by naming its file as the target. The generators are in scripts/views/,
 and the same database gives the same files on every run.
