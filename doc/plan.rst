@@ -517,8 +517,8 @@ after such a repair doubled those faults (run R14). An ECO stage on the
 routed block (flow/eco.tcl, make eco) extracts parasitics at both corners,
 repairs design, setup and hold, legalizes the new and resized cells only,
 and routes again the nets of edited cells and the nets that the detailed
-route left a fault on. Sign-off and the hand-off views are taken from its
-database.
+route left a fault on. Its detailed route stops on DRT-1010 (run R16), so
+sign-off and the hand-off views are taken from the routed block itself.
 
 6 Clocking
 ==========
