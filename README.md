@@ -88,8 +88,8 @@ It runs three legs side by side and prints `N passed, N failed`:
   check on the floorplan and the placed block and on its bad case, and
   `signoff run --early` on the placed database
 
-On a clean clone with an empty HOME, at commit d74a345, CI passed all three
-legs in 1,303 s, beside a 14-thread routing run on the machine's 15 cores.
+On a clean clone with an empty HOME, at commit e9f1ba8, CI passed all three
+legs in 704 s on the machine's 15 cores, beside a signoff run.
 
 ## Build
 
