@@ -86,6 +86,8 @@ Project checks
    Padding                     0 misses, 13,434 padded cells
    Clock tree                  1 miss, clk_sym skew 0.690 ns at ss
    Final utilization           45.61% (44.04% at the floorplan)
+   Scan shift                  every chain shifts in order (12 x 810 flops)
+   Four-state reset            0 misses, no X sample after 400 symbol edges
    ==========================  =========================================================
 
 The floorplan check had counted a fill cell beside a padded cell as a fault,
