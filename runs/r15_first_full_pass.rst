@@ -121,7 +121,15 @@ passed. The other checks are as follows.
    clocks       fail     clock slew 510.88 ps at tt against 150 ps, 2,315 pins
    antenna      fail     99 nets, worst ratio 5,528 on met4 at an SRAM wmask0 pin
    routing      fail     260 met4 spacing, 25 met4 shorts, 5 met3 spacing
+   lvs          fail     7 shorts between nets of adjacent SRAM pins
+   drc          fail     21 m3.2 at the north row's bottom edge, 27 m4.2 at SRAM edges
+   goals        pass     die 5,274,274 um2, power 160.58 mW
+   record       error    runs/signoff.csv has no row
    ===========  =======  =====================================================
+
+The verdict was SIGNOFF FAIL, with 21 checks passed and crossings, routing,
+antenna, drc, lvs, slack, clocks, electrical and record failed. The run took
+36 minutes (drc alone 2,139 s).
 
 Not run
 =======

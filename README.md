@@ -17,8 +17,10 @@ The block is **not signed off**. The RTL is frozen at commit 9a8035f, and
 the first full pass of the frozen netlist (run R15) reached a final database
 and GDS. Its detailed route leaves 290 met4 faults at the SRAMs' side edges
 (the ends of the pins' clear windows), clk_sym's skew is 0.09 ns over its
-cap, and the clock trunks take met1 and met2 beyond pin access. The signoff
-verdict of R15 and every failing item are in signoff/pending and run R15.
+cap, and the clock trunks take met1 and met2 beyond pin access. Its signoff
+run ended in SIGNOFF FAIL with 21 checks passed and routing, antenna, drc,
+lvs, slack, clocks, electrical and record failed (crossings passed once
+listed). Every failing item is in signoff/pending with its figure.
 
 ## Targets
 
