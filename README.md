@@ -18,9 +18,10 @@ the first full pass of the frozen netlist (run R15) reached a final database
 and GDS. Its detailed route leaves 290 met4 faults at the SRAMs' side edges
 (the ends of the pins' clear windows), clk_sym's skew is 0.09 ns over its
 cap, and the clock trunks take met1 and met2 beyond pin access. Its signoff
-run ended in SIGNOFF FAIL with 21 checks passed and routing, antenna, drc,
-lvs, slack, clocks, electrical and record failed (crossings passed once
-listed). Every failing item is in signoff/pending with its figure.
+run ended in SIGNOFF FAIL with 21 checks passed and crossings, routing,
+antenna, drc, lvs, slack, clocks, electrical and record failed. The
+crossings had no list then, and passed (9 of 9) on the same layout once they
+were listed. Every other failing item is in signoff/pending with its figure.
 
 ## Targets
 
@@ -40,7 +41,7 @@ The table gives each target against the latest measurement.
 | Static IR drop | 3% per rail | 0.90% on VDD, 0.88% on VSS (signoff, from the chip's met5 crossings) | R15 | d74a345 |
 | Reserved met4 tracks | no block shape within 0.45 um | 0 misses on the final layout | R15 | d74a345 |
 | Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 1,650 um of met1 and 4,757 um of met2 beyond pin access on 122 trunk nets | R15 | d74a345 |
-| Scan | 12 chains within one flop | 12 x 810 flops on the final layout | R15 | d74a345 |
+| Scan | 12 chains within one flop | 12 x 810 flops on the final layout, every chain shifts in order | R15 | d74a345 |
 | Padding | one site beside each listed cell | 0 misses, 13,434 padded cells on the final layout | R15 | d74a345 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two proved equivalent), 20 of 20 | signoff --only mutants | 67be57c |
 
