@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          OPENSTA_EXE=$(shell command -v sta) \
          KLAYOUT_CMD=$(shell command -v klayout)
 
-.PHONY: synth floorplan place cts grt-step route final eco signoff checks ci-flow floorplan-check-bad sram-views sram-trial views clean-flow
+.PHONY: synth floorplan place cts grt-step route final eco signoff checks ci-flow floorplan-check-bad checks-bad sram-views sram-trial views clean-flow
 
 # ----------------------------------------------------------------------------
 # Chip rules and SRAM views
@@ -217,23 +217,48 @@ ci-flow: sram-views
 	$(FLOORPLAN_CHECK) $(call RESULTS,ci)/2_floorplan.odb
 	$(FLOORPLAN_CHECK) $(CI_PLACED)
 	$(MAKE) --no-print-directory floorplan-check-bad
+	$(MAKE) --no-print-directory checks-bad
 	signoff run signoff/pma_rx.toml --early $(CI_PLACED) --out $(ROOT)/build/signoff/early
 
 # The floorplan check must fail on a floorplan with one fault of each kind,
 # and on each of them, not by crashing, and on an SRAM whose side edges have
-# no met4 track just inside.
-BAD_CASE := $(ROOT)/tests/cases/floorplan_bad
+# no met4 track just inside. The bad floorplans are written by their
+# generator into the build folder.
+BAD_CASE  := $(ROOT)/tests/cases/floorplan_bad
+BAD_BUILT  = $(ROOT)/build/bad_cases
 
 floorplan-check-bad: sram-views
-	! $(FLOORPLAN_CHECK) $(BAD_CASE)/floorplan_bad.def \
+	mkdir -p $(CI_LOGS)
+	openroad -python -exit $(BAD_CASE)/make_floorplan_bad.py $(BAD_BUILT) > $(CI_LOGS)/floorplan_bad_gen.log 2>&1
+	! $(FLOORPLAN_CHECK) $(BAD_BUILT)/floorplan_bad.def \
 	    --settings $(BAD_CASE)/floorplan_bad.mk \
 	    --padding $(BAD_CASE)/floorplan_bad_padding.tcl > $(CI_LOGS)/floorplan_bad.log 2>&1
 	cat $(CI_LOGS)/floorplan_bad.log
 	grep -q '^check_floorplan: $(BAD_MISSES) misses' $(CI_LOGS)/floorplan_bad.log
-	! $(FLOORPLAN_CHECK) $(BAD_CASE)/sram_edge_tracks.def \
+	! $(FLOORPLAN_CHECK) $(BAD_BUILT)/sram_edge_tracks.def \
 	    --settings $(BAD_CASE)/floorplan_bad.mk \
 	    --padding $(BAD_CASE)/floorplan_bad_padding.tcl > $(CI_LOGS)/sram_edge_tracks.log 2>&1
 	grep 'west edge: no met4 track' $(CI_LOGS)/sram_edge_tracks.log
+
+# Each check of the final layout must fail on its hand-written bad case,
+# with the misses that the case was written to show
+CASES := $(ROOT)/tests/cases
+
+checks-bad:
+	mkdir -p $(CI_LOGS)
+	! openroad -python -exit $(ROOT)/scripts/check_reserved_tracks.py $(CASES)/reserved_tracks_bad/reserved_tracks_bad.def \
+	    --lef $(CASES)/reserved_tracks_bad/met4_blocker.lef > $(CI_LOGS)/reserved_tracks_bad.log 2>&1
+	grep -q '^check_reserved_tracks: 8 misses' $(CI_LOGS)/reserved_tracks_bad.log
+	! openroad -python -exit $(ROOT)/scripts/check_padding.py $(CASES)/padding_bad/padding_bad.def \
+	    --padding $(CASES)/padding_bad/padding_bad_padding.tcl > $(CI_LOGS)/padding_bad.log 2>&1
+	grep -q '^check_padding: 3 misses' $(CI_LOGS)/padding_bad.log
+	! TRUNK_DB=$(CASES)/clock_trunks_bad/clock_trunks_bad.def TRUNK_SDC=$(CASES)/clock_trunks_bad/clock_trunks_bad.sdc \
+	    openroad -exit $(ROOT)/scripts/check_clock_trunks.tcl > $(CI_LOGS)/clock_trunks_bad.log 2>&1
+	grep -q '^check_clock_trunks: 3 misses' $(CI_LOGS)/clock_trunks_bad.log
+	! CLOCK_DB=$(CASES)/clock_tree_bad/clock_tree_bad.def CLOCK_SDC=$(CASES)/clock_tree_bad/clock_tree_bad.sdc CLOCK_SRAM_PINS=2 \
+	    openroad -exit $(ROOT)/scripts/check_clock_tree.tcl > $(CI_LOGS)/clock_tree_bad.log 2>&1
+	grep -q '^check_clock_tree: 2 misses' $(CI_LOGS)/clock_tree_bad.log
+	echo "checks-bad: every check failed on its bad case"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

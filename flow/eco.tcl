@@ -94,19 +94,17 @@ foreach inst [$block getInsts] {
 set edited [dict size $nets]
 
 set faults 0
-if {[file exists $::env(ECO_DRC_REPORT)]} {
-  set report [open $::env(ECO_DRC_REPORT)]
-  foreach line [split [read $report] \n] {
-    foreach source [regexp -all -inline {net:\S+} $line] {
-      set name [string map {\\ {}} [string range $source 4 end]]
-      if {[$block findNet $name] ne "NULL" && ![dict exists $nets $name]} {
-        dict set nets $name 1
-        incr faults
-      }
+set report [open $::env(ECO_DRC_REPORT)]
+foreach line [split [read $report] \n] {
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set name [string map {\\ {}} [string range $source 4 end]]
+    if {[$block findNet $name] ne "NULL" && ![dict exists $nets $name]} {
+      dict set nets $name 1
+      incr faults
     }
   }
-  close $report
 }
+close $report
 puts "eco: $edited nets of edited cells and $faults nets with router faults are routed again"
 
 foreach name [dict keys $nets] {
@@ -115,42 +113,6 @@ foreach name [dict keys $nets] {
     odb::dbWire_destroy $wire
   }
 }
-
-# The detailed router stops on a diagonal step in a stored wire (DRT-1010),
-# which its own access to off-grid pins leaves behind (174 nets of R15, at
-# the SRAM side pins and the ports), so such nets are routed again too.
-set diagonal 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $nets [$net getName]]} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  set found 0
-  while {!$found} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-      set last {}
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
-        set found 1
-      }
-      set last $point
-    }
-  }
-  if {$found} {
-    odb::dbWire_destroy $wire
-    incr diagonal
-  }
-}
-puts "eco: $diagonal nets with a diagonal step in their wire are routed again"
 
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 reserved_blockages_restore

@@ -34,7 +34,8 @@ Both attempts stopped while the router read the stored wires::
 
 174 nets were named, most at the SRAM side pins and the ports, and most of
 them untouched by the ECO. The second attempt first decoded every stored
-wire and routed again each one with a diagonal step. It found none. In R15's final database the wire of
+wire to route again each one with a diagonal step. It found none, so that
+scan was taken out of the stage again. In R15's final database the wire of
 afe_phase[6] is a path from the port at (0.50, 970.70) to (1.38, 970.70)
 and a new path from there to (1.38, 971.38), while the router's message
 joins the first point to the last. The cause was not found.

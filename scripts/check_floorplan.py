@@ -23,7 +23,7 @@ TRACK_PITCH = 0.92
 RESERVED_EVERY = 4
 RESERVED_HALF_WIDTH = 0.45
 CHIP_WIRE_HALF_WIDTH = 0.15        # the flow's blockage on a reserved track
-PADDING_FILLER = re.compile(r"__(fill|decap|tapvpwrvgnd)_\w+$")
+PADDING_FILLER = re.compile(r"__(fill|decap)_\w+$")
 TOP_LAYER = "met4"
 SCAN_TWIN = re.compile(r"^(sky130_fd_sc_hd__)((df|edf|dlclkp)\w*)$")
 SCAN_DATA_PIN = "SCD"
@@ -311,13 +311,14 @@ def check_padding(check, block, padding_path, dbu):
     if off_grid:
         print(f"note  padding: {off_grid} cells are off the site grid, so it is judged after legalization")
         return
-    # Fill, decap and tap cells may stand in the padding sites
+    # Fill and decap cells may stand in the padding sites, as the final
+    # padding check allows
     rows = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or inst.getPlacementStatus() not in ("PLACED", "LEGAL", "FIXED", "FIRM", "LOCKED"):
             continue
-        if PADDING_FILLER.search(master.getName()) or master.getType() == "CORE_WELLTAP":
+        if PADDING_FILLER.search(master.getName()):
             continue
         box = inst.getBBox()
         rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))

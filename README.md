@@ -58,7 +58,7 @@ is the arithmetic of the tail, FFE and table updates at one symbol per cycle
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking testbench |
 | model/ | bit-accurate reference model, channel model, vector generator |
-| tests/cases/ | vectors written by the model, bad cases of the project's checks |
+| tests/cases/ | vectors written by the model, hand-written bad cases of the project's checks, and the generator of the bad floorplans (written into build/) |
 | constraints/ | SDC by mode (func, shift) and the flow's |
 | flow/ | OpenROAD-flow-scripts settings, hooks, floorplan and chip-rule scripts |
 | scripts/ | the project's checks (floorplan, reserved tracks, clock trunks, padding, clock tree, scan shift, four-state reset), placed timing by unit, power sources, layout picture |
@@ -88,7 +88,8 @@ It runs three legs side by side and prints `N passed, N failed`:
 * `make ci-flow`: synthesis, floorplan, scan stitch and plain global
   placement of the whole block, a check that every endpoint is timed in some mode and that no
   constraint matches nothing, the macro and supply checks, the floorplan
-  check on the floorplan and the placed block and on its bad case, and
+  check on the floorplan and the placed block and on its bad cases, every
+  check of the final layout on its bad case (`make checks-bad`), and
   `signoff run --early` on the placed database
 
 On a clean clone with an empty HOME, at commit e9f1ba8, CI passed all three
