@@ -61,6 +61,10 @@ left 14 after five rounds, with 7,471 diodes. The check after the last
 incremental route found no violation. The setup of -0.38 ns is within 5%
 of the 13.333 ns period (0.667 ns), so no spreading setting was tried.
 
+The layout picture (r12_global_route.png) shows the placement that was
+routed: the logic in the middle of the band between the SRAM rows, the
+band's ends and the channels between the SRAM columns nearly empty.
+
 SRAM side-pin trial
 ===================
 

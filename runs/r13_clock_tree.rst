@@ -27,6 +27,9 @@ drives about 4 ns per pF, so a gate with its leaf takes two trunk stages
 longer than a leaf buffer, and gates on taps of the register trunk ran
 0.4 ns late.
 
+The layout picture of the tree's database (r13_clock_tree.png, the
+placement of R11 with the tree's cells) shows where the tree stands.
+
 Fix
 ===
 

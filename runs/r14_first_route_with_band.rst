@@ -75,5 +75,5 @@ Not run
 =======
 
 No routed database was written, so there is no final database, GDS,
-signoff run or check of R14. R15 takes the same netlist with the new clock
+layout picture, signoff run or check of R14. R15 takes the same netlist with the new clock
 tree through to the end.

@@ -31,6 +31,8 @@ Global route
 Detailed route
 ==============
 
+The picture of the routed block is r15_detailed_route.png.
+
 The route took 32 minutes and ended with 290 faults, all met4 at the SRAM
 side edges but 5 met3 spacing faults in the logic::
 

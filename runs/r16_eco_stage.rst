@@ -43,5 +43,5 @@ joins the first point to the last. The cause was not found.
 Not run
 =======
 
-No ECO database, GDS or sign-off run. The stage stays in the flow, and the
+No ECO database, GDS, layout picture or sign-off run. The stage stays in the flow, and the
 failure is listed in signoff/pending.
