@@ -92,8 +92,9 @@ It runs three legs side by side and prints `N passed, N failed`:
   check of the final layout on its bad case (`make checks-bad`), and
   `signoff run --early` on the placed database
 
-On a clean clone with an empty HOME, at commit e9f1ba8, CI passed all three
-legs in 704 s on the machine's 15 cores, beside a signoff run.
+On a clean clone with an empty HOME, at commit a57678d, CI passed all three
+legs in 769 s on the machine's 15 cores, the bad cases of every project
+check among them.
 
 ## Build
 
