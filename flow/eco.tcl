@@ -4,6 +4,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+
+# The flow's load script sets no dont-use cells, so without this the repair
+# takes the whole library: R23's took probec_p_8, whose met4 stands on a
+# reserved track
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(PMA_RX_ROOT)/flow/reserved_blockages.tcl
 set_propagated_clock [all_clocks]
