@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl    clk_sym tree built from the floorplan
+# clock_tree.tcl    clk_sym tree built from the placement
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -12,11 +12,15 @@ set sram_master  sky130_sram_1kbyte_1rw1r_32x256_8
 
 # ORFS sources this file inside a procedure, so the settings that the
 # procedures below read are global.
-set ::clock_leaf_master sky130_fd_sc_hd__clkbuf_16
-set ::clock_leaf_size   32
-set ::clock_leaf_reach  [expr {600.0 * $dbu}]
+set ::clock_buffer_master sky130_fd_sc_hd__clkbuf_16
+set ::clock_leaf_size     20
+set ::clock_leaf_span     [expr {150.0 * $dbu}]
+set ::clock_branch_size   8
+set ::clock_branch_span   [expr {400.0 * $dbu}]
+set ::clock_gate_size     2
+set ::clock_gate_span     [expr {150.0 * $dbu}]
 
-# An SRAM clock pin this far outside the logic band gets a buffer of its own
+# An SRAM clock pin this far outside the logic band gets buffers of its own
 set sram_reach_um 100.0
 
 # ----------------------------------------------------------------------------
@@ -54,7 +58,14 @@ proc centroid {sinks} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# Sinks {x y iterm} cut into groups of equal count, each cut across the
+proc half_perimeter {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Sinks {x y item} cut into groups of equal count, each cut across the
 # longer side of the group's bounding box at the share of the count
 proc split_sinks {sinks groups} {
   if {$groups <= 1 || [llength $sinks] < 2} {
@@ -71,39 +82,66 @@ proc split_sinks {sinks groups} {
                  [split_sinks [lrange $sorted $cut end] [expr {$groups - $first}]]]
 }
 
-# Leaf buffers of at most leaf_size sinks on input_net, each at the centroid
-# of its sinks. Leaves placed at a given point (beside a clock gate) also get
-# a group for each leaf_reach of the sinks' half perimeter.
-proc clock_leaves {prefix sinks input_net {at {}}} {
-  set count [expr {int(ceil([llength $sinks] / double($::clock_leaf_size)))}]
-  if {[llength $at]} {
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set count [expr {max($count, int(ceil($span / $::clock_leaf_reach)))}]
+# Leaf clusters: halves of equal count until each holds at most
+# clock_leaf_size sinks within clock_leaf_span of half perimeter
+proc leaf_clusters {sinks} {
+  if {[llength $sinks] <= 1 ||
+      ([llength $sinks] <= $::clock_leaf_size && [half_perimeter $sinks] <= $::clock_leaf_span)} {
+    return [list $sinks]
   }
+  set clusters {}
+  foreach half [split_sinks $sinks 2] {
+    lappend clusters {*}[leaf_clusters $half]
+  }
+  return $clusters
+}
+
+# A leaf buffer at the centroid of each cluster, on input_net
+proc clock_leaves {prefix clusters input_net} {
   set index 0
-  foreach group [split_sinks $sinks $count] {
-    lassign [expr {[llength $at] ? $at : [centroid $group]}] x y
-    set net [clock_buffer ${prefix}_[incr index] $::clock_leaf_master $x $y $input_net]
-    foreach sink $group {
+  foreach cluster $clusters {
+    lassign [centroid $cluster] x y
+    set net [clock_buffer ${prefix}_leaf_[incr index] $::clock_buffer_master $x $y $input_net]
+    foreach sink $cluster {
       [lindex $sink 2] connect $net
     }
   }
   return $index
 }
 
-proc nearest {x y places} {
-  set best ""
-  foreach place $places {
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $place
-      set best_distance $distance
+# Leaf clusters of sinks, gathered into groups of at most clock_branch_size
+# clusters within clock_branch_span of half perimeter, each group as
+# {x y clusters} with its centroid. Each SRAM clock pin is a cluster of its
+# own, so that its leaf stands beside the macro.
+proc branch_groups {sinks} {
+  set places {}
+  set registers {}
+  foreach sink $sinks {
+    if {[[[[lindex $sink 2] getInst] getMaster] getType] eq "BLOCK"} {
+      lappend places [list {*}[centroid [list $sink]] [list $sink]]
+    } else {
+      lappend registers $sink
     }
   }
-  return $best
+  foreach cluster [expr {[llength $registers] ? [leaf_clusters $registers] : {}}] {
+    lappend places [list {*}[centroid $cluster] $cluster]
+  }
+  set groups {}
+  foreach group [branch_split $places $::clock_branch_size $::clock_branch_span] {
+    lappend groups [list {*}[centroid $group] [lmap place $group {lindex $place 2}]]
+  }
+  return $groups
+}
+
+proc branch_split {places size span} {
+  if {[llength $places] <= 1 || ([llength $places] <= $size && [half_perimeter $places] <= $span)} {
+    return [list $places]
+  }
+  set groups {}
+  foreach half [split_sinks $places 2] {
+    lappend groups {*}[branch_split $half $size $span]
+  }
+  return $groups
 }
 
 proc sink_of {iterm} {
@@ -121,7 +159,7 @@ proc sink_of {iterm} {
 # ----------------------------------------------------------------------------
 
 # The logic band lies between the south and north SRAM rows and spans the
-# core, so the tree is centred on it.
+# core. SRAM clock pins far outside it get buffers of their own.
 set core [$block getCoreArea]
 set srams {}
 foreach inst [$block getInsts] {
@@ -140,11 +178,8 @@ foreach sram $srams {
     set band_top [expr {min($band_top, [$box yMin])}]
   }
 }
-set band_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set band_y [expr {($band_bottom + $band_top) / 2}]
-puts [format "clock_tree: %d SRAMs, logic band %.1f to %.1f um, centre %.1f %.1f um" [llength $srams] \
-        [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}] \
-        [expr {$band_x / double($dbu)}] [expr {$band_y / double($dbu)}]]
+puts [format "clock_tree: %d SRAMs, logic band %.1f to %.1f um" [llength $srams] \
+        [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -177,92 +212,224 @@ puts "clock_tree: [llength $registers] registers, [llength $gates] gates,\
       [llength $sram_near] SRAM pins at the band, [llength $sram_far] beyond it"
 
 # ----------------------------------------------------------------------------
-# Root and trunk
+# Branch level
 # ----------------------------------------------------------------------------
 
-# Root beside the port
-set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
-set root_x [expr {max([$pin_box xMax], [$core xMin])}]
-set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set root_net [clock_buffer ${clock_port}_root $trunk_master $root_x $root_y $port_net]
-
-# Centre of the band
-set centre_net [clock_buffer ${clock_port}_centre $trunk_master $band_x $band_y $root_net]
-
-# Spine and taps by equal shares of the free sinks
-set free [concat $registers $sram_near]
-set spines 0
-set taps {}
-foreach group [split_sinks $free 4] {
-  lassign [centroid $group] x y
-  set net [clock_buffer ${clock_port}_spine_[incr spines] $trunk_master $x $y $centre_net]
-  foreach part [split_sinks $group 4] {
-    lassign [centroid $part] x y
-    lappend taps [list $x $y [clock_buffer ${clock_port}_tap_[expr {[llength $taps] + 1}] $trunk_master $x $y $net] $part]
-  }
+# Every cell that a tap drives is an item {x y kind payload}: a branch
+# buffer over free leaves, a gate over leaves of its own registers, or the
+# band-edge buffer of an SRAM pin beyond the band. The trunk is then cut
+# from the items, so every tap drives a like number of them.
+set items {}
+foreach group [branch_groups [concat $registers $sram_near]] {
+  lassign $group x y clusters
+  lappend items [list $x $y branch $clusters]
 }
 
-# ----------------------------------------------------------------------------
-# Leaves
-# ----------------------------------------------------------------------------
-
-set leaves 0
-foreach tap $taps {
-  lassign $tap x y net part
-  incr leaves [clock_leaves [[[$net getFirstOutput] getInst] getName]_leaf $part $net]
-}
-
-# SRAM pins beyond the band, each on a buffer at the band edge below it
-set sram_buffers 0
 foreach pin $sram_far {
   lassign $pin x y iterm
   set edge [expr {$y > $band_top ? $band_top : $band_bottom}]
-  set tap [nearest $x $edge $taps]
-  $iterm connect [clock_buffer ${clock_port}_sram_[incr sram_buffers] $::clock_leaf_master $x $edge [lindex $tap 2]]
+  lappend items [list $x $edge sram $iterm]
 }
 
-# ----------------------------------------------------------------------------
-# Clock gates
-# ----------------------------------------------------------------------------
-
-# Each gate moves to the middle of its registers. Its leaf buffers stand
-# beside it, because the gate is weak (about 4 ns/pF at ss) and a leaf is
-# not, so the long wire to registers placed far away hangs on a leaf.
-set gated_leaves 0
+# The registers of a gate are cut into leaf clusters by location, and the
+# clusters into groups of at most clock_gate_size leaves within
+# clock_gate_span. Each group gets a gate of its own at its centroid, so
+# the gate stands in place of a branch buffer. The first group keeps the
+# original gate and the others take copies with the same enable and scan
+# inputs. The read-data registers of an echo table lie scattered over up
+# to 2 mm, which a single gate cannot reach without a long wire on a weak
+# driver.
 set gated_nets 0
-set strong [[ord::get_db] findMaster $gate_master]
-set moved_gates {}
 foreach sink $gates {
-  set iterm [lindex $sink 2]
-  set gate [$iterm getInst]
-  $gate swapMaster $strong
-  set gated [[$gate findITerm GCLK] getNet]
+  set gate [[lindex $sink 2] getInst]
   set below {}
-  foreach load [$gated getITerms] {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$load isInputSignal]} {
       lappend below [sink_of $load]
       $load disconnect
     }
   }
-  lassign [centroid $below] x y
-  $gate setLocation [expr {round($x)}] [expr {round($y)}]
-  $gate setPlacementStatus PLACED
-  incr gated_leaves [clock_leaves ${clock_port}_gated_[incr gated_nets] $below $gated [list $x $y]]
-  lappend moved_gates [list $x $y $iterm]
-}
-
-# A gate and the leaf buffers below it take as long as two trunk stages, so
-# the gates have a root of their own beside the port and four spines that
-# drive them directly. Both are inverters, as on the register trunk.
-set gate_root [clock_buffer ${clock_port}_gate_root $trunk_master $root_x $root_y $port_net]
-set gate_spines 0
-foreach group [split_sinks $moved_gates 4] {
-  lassign [centroid $group] x y
-  set net [clock_buffer ${clock_port}_gate_spine_[incr gate_spines] $trunk_master $x $y $gate_root]
-  foreach sink $group {
-    [lindex $sink 2] connect $net
+  set places [lmap cluster [leaf_clusters $below] {list {*}[centroid $cluster] $cluster}]
+  incr gated_nets
+  set index 0
+  foreach group [branch_split $places $::clock_gate_size $::clock_gate_span] {
+    lassign [centroid $group] x y
+    lappend items [list $x $y gate [list $gate $gated_nets [incr index] [lmap place $group {lindex $place 2}]]]
   }
 }
 
-puts "clock_tree: $spines spine buffers, [llength $taps] taps, $leaves leaf buffers,\
-      $sram_buffers SRAM buffers, $gate_spines gate spines, $gated_leaves leaf buffers below gates"
+# ----------------------------------------------------------------------------
+# SRAM drivers
+# ----------------------------------------------------------------------------
+
+# The band-edge net of each SRAM pin beyond the band is measured on the
+# guides of an earlier global route of this floorplan, where there is one,
+# as the longest clock net whose guide reaches the pin, over the guides of
+# every layer. The router of R23 and R24 took the north nets over the macro
+# ends (1.4 to 1.7 mm against 0.5 mm in the south), which nothing in the
+# floorplan shows. Without guides the net is taken straight along the
+# channel. A net longer than sram_long_um gets a clkinv_16 pair, whose delay
+# grows less with the load.
+set sram_long_um 1000.0
+set sram_guide [expr {[info exists ::env(CLOCK_SRAM_GUIDE)] ? $::env(CLOCK_SRAM_GUIDE) : "$::env(RESULTS_DIR)/route.guide"}]
+
+proc guide_clock_nets {file prefix} {
+  set nets {}
+  set stream [open $file]
+  set name ""
+  set keep 0
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "("} {
+      set keep [string match ${prefix}* $name]
+      set boxes {}
+      set length 0
+    } elseif {$line eq ")"} {
+      if {$keep} {
+        dict set nets $name [list $length $boxes]
+      }
+      set keep 0
+    } elseif {$keep} {
+      lassign $line x0 y0 x1 y1
+      lappend boxes [list $x0 $y0 $x1 $y1]
+      set length [expr {$length + abs(($x1 - $x0) - ($y1 - $y0))}]
+    } else {
+      set name $line
+    }
+  }
+  close $stream
+  return $nets
+}
+
+set guide_nets {}
+if {[file exists $sram_guide]} {
+  set guide_nets [guide_clock_nets $sram_guide ${clock_port}_]
+}
+set reach [expr {round(7.0 * $dbu)}]
+set sram_masters {}
+foreach pin $sram_far {
+  lassign $pin x y iterm
+  set edge [expr {$y > $band_top ? $band_top : $band_bottom}]
+  set length -1
+  dict for {name guide} $guide_nets {
+    foreach box [lindex $guide 1] {
+      lassign $box x0 y0 x1 y1
+      if {$x0 - $reach <= $x && $x <= $x1 + $reach && $y0 - $reach <= $y && $y <= $y1 + $reach} {
+        set length [expr {max($length, [lindex $guide 0])}]
+        break
+      }
+    }
+  }
+  set source guide
+  if {$length < 0} {
+    set length [expr {abs($y - $edge)}]
+    set source estimate
+  }
+  set length_um [expr {$length / double($dbu)}]
+  set master [expr {$length_um > $sram_long_um ? $trunk_master : $::clock_buffer_master}]
+  dict set sram_masters [$iterm getName] $master
+  puts [format "clock_tree: %s band-edge net %.1f um (%s), %s pair" [$iterm getName] $length_um $source $master]
+}
+
+# ----------------------------------------------------------------------------
+# Root and trunk
+# ----------------------------------------------------------------------------
+
+# Root beside the port, driving the spines along the band with no centre
+# stage, which cost 0.67 ns on the global route. The spines are clkbuf_16
+# so that every path still passes an even number of inverters, and they
+# load the root net with 7.5 fF each in place of 38 fF. The 2.5 mm root net
+# takes a rule of double width and spacing on the trunk layers, since it put
+# 0.69 ns of slew on the spines' inputs at ss in R24.
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set root_x [expr {max([$pin_box xMax], [$core xMin])}]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_net [clock_buffer ${clock_port}_root $trunk_master $root_x $root_y $port_net]
+
+create_ndr -name clock_root -width {met3:0.6 met4:0.6} -spacing {met3:0.6 met4:0.6}
+assign_ndr -ndr clock_root -net [$root_net getName]
+
+# Spines and taps by equal shares of the items
+set spine_count 4
+set taps_per_spine 4
+set spines 0
+set taps {}
+foreach group [split_sinks $items $spine_count] {
+  lassign [centroid $group] x y
+  set net [clock_buffer ${clock_port}_spine_[incr spines] $::clock_buffer_master $x $y $root_net]
+  foreach part [split_sinks $group $taps_per_spine] {
+    lassign [centroid $part] x y
+    set name ${clock_port}_tap_[expr {[llength $taps] + 1}]
+    lappend taps [list $name [clock_buffer $name $trunk_master $x $y $net] $part]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Branches, gates and leaves
+# ----------------------------------------------------------------------------
+
+set strong [[ord::get_db] findMaster $gate_master]
+set branches 0
+set leaves 0
+set sram_buffers 0
+set gate_groups 0
+set gate_copies 0
+set gated_leaves 0
+foreach tap $taps {
+  lassign $tap tap_name tap_net part
+  set index 0
+  foreach item $part {
+    lassign $item x y kind payload
+    switch $kind {
+      branch {
+        set name ${tap_name}_branch_[incr index]
+        set net [clock_buffer $name $::clock_buffer_master $x $y $tap_net]
+        incr leaves [clock_leaves $name $payload $net]
+        incr branches
+      }
+      sram {
+        # Leaf beside the macro in the channel, so that the long wire from
+        # the band edge is a trunk net on met3 and met4
+        set box [[$payload getInst] getBBox]
+        lassign [sink_of $payload] pin_x pin_y
+        set master [dict get $sram_masters [$payload getName]]
+        set width [[[ord::get_db] findMaster $master] getWidth]
+        set name ${clock_port}_sram_[incr sram_buffers]
+        set net [clock_buffer ${name}_branch $master $x $y $tap_net]
+        set beside [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin]) ? [$box xMax] + $dbu : [$box xMin] - $width - $dbu}]
+        $payload connect [clock_buffer ${name}_leaf $master $beside $pin_y $net]
+      }
+      gate {
+        lassign $payload gate number group clusters
+        set name ${clock_port}_gated_${number}_branch_$group
+        if {$group == 1} {
+          set cell $gate
+          $cell swapMaster $strong
+          set net [[$gate findITerm GCLK] getNet]
+        } else {
+          set cell [odb::dbInst_create $block $strong "[$gate getName]_$group"]
+          foreach iterm [$gate getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+              [$cell findITerm $pin] connect [$iterm getNet]
+            }
+          }
+          set net [odb::dbNet_create $block ${name}_net]
+          $net setSigType CLOCK
+          [$cell findITerm GCLK] connect $net
+          incr gate_copies
+        }
+        $cell setLocation [expr {round($x)}] [expr {round($y)}]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm CLK] connect $tap_net
+        incr gated_leaves [clock_leaves $name $clusters $net]
+        incr gate_groups
+      }
+    }
+  }
+}
+
+puts "clock_tree: $spines spines, [llength $taps] taps, $branches branch and $leaves leaf buffers,\
+      $sram_buffers SRAM pins with two buffers"
+puts "clock_tree: [llength $gates] gates in $gate_groups groups ($gate_copies copies),\
+      $gated_leaves leaf buffers below gates"
