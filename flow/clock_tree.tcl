@@ -19,6 +19,7 @@ set ::clock_branch_size   8
 set ::clock_branch_span   [expr {400.0 * $dbu}]
 set ::clock_gate_size     2
 set ::clock_gate_span     [expr {150.0 * $dbu}]
+set ::clock_wire_ff_per_um 0.2
 
 # An SRAM clock pin this far outside the logic band gets buffers of its own
 set sram_reach_um 100.0
@@ -80,6 +81,48 @@ proc split_sinks {sinks groups} {
   set cut [expr {round([llength $sorted] * double($first) / $groups)}]
   return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
                  [split_sinks [lrange $sorted $cut end] [expr {$groups - $first}]]]
+}
+
+# Load of a tap net in fF: the input pins of its items and a wire estimate
+# of 0.7 sqrt(n A), the length of a rectilinear Steiner tree over n points
+# spread on an area A
+proc tap_load {items} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins 0.0
+  foreach item $items {
+    set pins [expr {$pins + [lindex $item 4]}]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu))}]
+  set tall [expr {max(1.0, ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu))}]
+  return [expr {$pins + $::clock_wire_ff_per_um * 0.7 * sqrt([llength $items] * $wide * $tall)}]
+}
+
+# Items cut into groups of like load, each cut across the longer side of
+# the group's bounding box where the loads per group on either side meet
+proc split_load {items groups} {
+  if {$groups <= 1 || [llength $items] < 2} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $items]
+  set first [expr {$groups / 2}]
+  set cut 1
+  set best ""
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set left  [expr {[tap_load [lrange $sorted 0 [expr {$index - 1}]]] / $first}]
+    set right [expr {[tap_load [lrange $sorted $index end]] / ($groups - $first)}]
+    if {$best eq "" || abs($left - $right) < $best} {
+      set best [expr {abs($left - $right)}]
+      set cut $index
+    }
+  }
+  return [concat [split_load [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                 [split_load [lrange $sorted $cut end] [expr {$groups - $first}]]]
 }
 
 # Leaf clusters: halves of equal count until each holds at most
@@ -349,15 +392,39 @@ set root_net [clock_buffer ${clock_port}_root $trunk_master $root_x $root_y $por
 create_ndr -name clock_root -width {met3:0.6 met4:0.6} -spacing {met3:0.6 met4:0.6}
 assign_ndr -ndr clock_root -net [$root_net getName]
 
-# Spines and taps by equal shares of the items
+# Taps by like loads, and spines over four neighbouring taps each. Equal
+# counts left R24's and this tree's taps 0.19 ns apart at ss on the global
+# route, the heavier tap nets the later.
+proc input_ff {master pin} {
+  set lib_pin [lindex [get_lib_pins */$master/$pin] 0]
+  return [expr {[get_property $lib_pin capacitance] * 1e3}]
+}
+
+set item_ff [dict create \
+  branch [input_ff $::clock_buffer_master A] \
+  gate   [input_ff $gate_master CLK] \
+  $trunk_master [input_ff $trunk_master A] \
+  $::clock_buffer_master [input_ff $::clock_buffer_master A]]
+set items [lmap item $items {
+  lassign $item x y kind payload
+  if {$kind eq "sram"} {
+    list $x $y $kind $payload [dict get $item_ff [dict get $sram_masters [$payload getName]]]
+  } else {
+    list $x $y $kind $payload [dict get $item_ff $kind]
+  }
+}]
+
 set spine_count 4
 set taps_per_spine 4
+set parts [split_load $items [expr {$spine_count * $taps_per_spine}]]
+set loads [lmap part $parts {tap_load $part}]
 set spines 0
 set taps {}
-foreach group [split_sinks $items $spine_count] {
-  lassign [centroid $group] x y
+for {set first 0} {$first < [llength $parts]} {incr first $taps_per_spine} {
+  set group [lrange $parts $first [expr {$first + $taps_per_spine - 1}]]
+  lassign [centroid [concat {*}$group]] x y
   set net [clock_buffer ${clock_port}_spine_[incr spines] $::clock_buffer_master $x $y $root_net]
-  foreach part [split_sinks $group $taps_per_spine] {
+  foreach part $group {
     lassign [centroid $part] x y
     set name ${clock_port}_tap_[expr {[llength $taps] + 1}]
     lappend taps [list $name [clock_buffer $name $trunk_master $x $y $net] $part]
@@ -429,6 +496,7 @@ foreach tap $taps {
   }
 }
 
+puts [format "clock_tree: tap loads %.0f to %.0f fF (estimate)" [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
 puts "clock_tree: $spines spines, [llength $taps] taps, $branches branch and $leaves leaf buffers,\
       $sram_buffers SRAM pins with two buffers"
 puts "clock_tree: [llength $gates] gates in $gate_groups groups ($gate_copies copies),\
