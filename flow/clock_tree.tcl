@@ -305,73 +305,36 @@ foreach sink $gates {
 # SRAM drivers
 # ----------------------------------------------------------------------------
 
-# The band-edge net of each SRAM pin beyond the band is measured on the
-# guides of an earlier global route of this floorplan, where there is one,
-# as the longest clock net whose guide reaches the pin, over the guides of
-# every layer. The router of R23 and R24 took the north nets over the macro
-# ends (1.4 to 1.7 mm against 0.5 mm in the south), which nothing in the
-# floorplan shows. Without guides the net is taken straight along the
-# channel. A net longer than sram_long_um gets a clkinv_16 pair, whose delay
-# grows less with the load.
+# The band-edge net of each SRAM pin beyond the band takes the length that
+# the global route gave it, from flow/sram_clock_routes.tsv (written by
+# scripts/sram_clock_routes.tcl). The router takes the north nets over the
+# macro ends (1.3 to 1.7 mm against 0.5 mm in the south), which nothing in
+# the floorplan shows, and a tree built before any route can't measure it.
+# A net longer than sram_long_um gets a clkinv_16 pair, whose delay grows
+# less with the load.
 set sram_long_um 1000.0
-set sram_guide [expr {[info exists ::env(CLOCK_SRAM_GUIDE)] ? $::env(CLOCK_SRAM_GUIDE) : "$::env(RESULTS_DIR)/route.guide"}]
-
-proc guide_clock_nets {file prefix} {
-  set nets {}
-  set stream [open $file]
-  set name ""
-  set keep 0
-  while {[gets $stream line] >= 0} {
-    set line [string trim $line]
-    if {$line eq "("} {
-      set keep [string match ${prefix}* $name]
-      set boxes {}
-      set length 0
-    } elseif {$line eq ")"} {
-      if {$keep} {
-        dict set nets $name [list $length $boxes]
-      }
-      set keep 0
-    } elseif {$keep} {
-      lassign $line x0 y0 x1 y1
-      lappend boxes [list $x0 $y0 $x1 $y1]
-      set length [expr {$length + abs(($x1 - $x0) - ($y1 - $y0))}]
-    } else {
-      set name $line
-    }
+set sram_routes [dict create]
+set stream [open $::env(PMA_RX_ROOT)/flow/sram_clock_routes.tsv]
+foreach line [split [read $stream] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
   }
-  close $stream
-  return $nets
+  lassign [split $line \t] pin length_um
+  dict set sram_routes $pin $length_um
 }
+close $stream
 
-set guide_nets {}
-if {[file exists $sram_guide]} {
-  set guide_nets [guide_clock_nets $sram_guide ${clock_port}_]
-}
-set reach [expr {round(7.0 * $dbu)}]
 set sram_masters {}
 foreach pin $sram_far {
-  lassign $pin x y iterm
-  set edge [expr {$y > $band_top ? $band_top : $band_bottom}]
-  set length -1
-  dict for {name guide} $guide_nets {
-    foreach box [lindex $guide 1] {
-      lassign $box x0 y0 x1 y1
-      if {$x0 - $reach <= $x && $x <= $x1 + $reach && $y0 - $reach <= $y && $y <= $y1 + $reach} {
-        set length [expr {max($length, [lindex $guide 0])}]
-        break
-      }
-    }
+  set iterm [lindex $pin 2]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $sram_routes $name]} {
+    error "clock_tree: no route length for $name in sram_clock_routes.tsv"
   }
-  set source guide
-  if {$length < 0} {
-    set length [expr {abs($y - $edge)}]
-    set source estimate
-  }
-  set length_um [expr {$length / double($dbu)}]
+  set length_um [dict get $sram_routes $name]
   set master [expr {$length_um > $sram_long_um ? $trunk_master : $::clock_buffer_master}]
   dict set sram_masters [$iterm getName] $master
-  puts [format "clock_tree: %s band-edge net %.1f um (%s), %s pair" [$iterm getName] $length_um $source $master]
+  puts [format "clock_tree: %s band-edge net %.1f um, %s pair" $name $length_um $master]
 }
 
 # ----------------------------------------------------------------------------
@@ -389,7 +352,7 @@ set root_x [expr {max([$pin_box xMax], [$core xMin])}]
 set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set root_net [clock_buffer ${clock_port}_root $trunk_master $root_x $root_y $port_net]
 
-create_ndr -name clock_root -width {met3:0.6 met4:0.6} -spacing {met3:0.6 met4:0.6}
+create_ndr -name clock_root -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 assign_ndr -ndr clock_root -net [$root_net getName]
 
 # Taps by like loads, and spines over four neighbouring taps each. Equal
