@@ -35,10 +35,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SRAM     := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-SRAM_LEF := $(VIEWS)/$(SRAM).lef
-SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF        := $(VIEWS)/$(SRAM).lef
+SRAM_LIB        := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_ACCESS     := $(VIEWS)/$(SRAM)_access.lef
+SRAM_ACCESS_LIB := $(VIEWS)/$(SRAM)_access_TT_1p8V_25C.lib
 
-sram-views: $(SRAM_LEF) $(SRAM_LIB)
+sram-views: $(SRAM_LEF) $(SRAM_LIB) $(SRAM_ACCESS) $(SRAM_ACCESS_LIB)
 
 $(RULES)/$(SRAM).lef: $(ROOT)/flow/chip_rules.py $(SRAM_KIT)/lef/$(SRAM).lef
 	python3 $< $(RULES)
@@ -50,6 +52,12 @@ $(SRAM_LEF): $(RULES)/$(SRAM).lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
 	mv $@.tmp $@
 
+# The route runs on this copy, whose side pins carry their via3 and met3
+# stub, and every SRAM goes back to $(SRAM_LEF) after the last route
+$(SRAM_ACCESS): $(ROOT)/flow/sram_access_lef.py $(SRAM_LEF)
+	python3 $< $(SRAM_LEF) $@.tmp
+	mv $@.tmp $@
+
 # repair_design can't meet the 0.04 ns pin limit at the slow corner
 # (RSZ-0090), and an SDC can't limit a pin. The run-time view holds every
 # SRAM signal input to 0.15 ns instead (Specification, section 5.6).
@@ -57,6 +65,13 @@ $(SRAM_LIB): $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB))
 	mkdir -p $(@D)
 	sed -E -e 's/max_transition *: *0\.04 *;/max_transition : 0.15 ;/' \
 	  -e '/^ *(bus\(din0\)|pin\((csb|web)[01]\))\{/a\        max_transition : 0.15 ;' $< > $@.tmp
+	mv $@.tmp $@
+
+# swapMaster stops OpenROAD with a segmentation fault when the new master has
+# no Liberty cell and the old one has, so the copy gets the same view under
+# its own name
+$(SRAM_ACCESS_LIB): $(SRAM_LIB)
+	sed -e 's/^library (\(.*\)_lib)/library (\1_access_lib)/' -e 's/^cell ($(SRAM))/cell ($(SRAM)_access)/' $< > $@.tmp
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
@@ -141,7 +156,7 @@ TRIAL_PIN_ACCESS ?= 0
 TRIAL_ITERATIONS ?= 20
 TRIAL_NAME       ?= $(TRIAL_ACCESS)
 TRIAL_DIR         = $(ROOT)/build/trial/$(TRIAL_NAME)
-TRIAL_ENV         = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_FLOW_LEF=$(SRAM_LEF) \
+TRIAL_ENV         = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_FLOW_LEF=$(SRAM_LEF) SRAM_ACCESS_LEF=$(SRAM_ACCESS) \
                     TRIAL_DIR=$(TRIAL_DIR) TRIAL_ACCESS=$(TRIAL_ACCESS) TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) \
                     TRIAL_ALIGN=$(TRIAL_ALIGN) TRIAL_DRIVERS=$(TRIAL_DRIVERS) TRIAL_PIN_ACCESS=$(TRIAL_PIN_ACCESS) \
                     MAKE_TRACKS_CHIP=$(RULES)/make_tracks.tcl PADDING_TCL=$(RULES)/padding.tcl \

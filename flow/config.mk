@@ -33,6 +33,10 @@ SRAM_KIT       = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS     = $(WORK_HOME)/views
 SRAM_FLOW_LEF  = $(SRAM_VIEWS)/$(SRAM_NAME).lef
 SRAM_FLOW_LIB  = $(SRAM_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+# Routing copy of the SRAM with the side-pin access as pin metal
+export SRAM_ACCESS_LEF = $(SRAM_VIEWS)/$(SRAM_NAME)_access.lef
+export SRAM_ACCESS_LIB = $(SRAM_VIEWS)/$(SRAM_NAME)_access_TT_1p8V_25C.lib
 CELL_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 export ADDITIONAL_LEFS = $(SRAM_FLOW_LEF)
@@ -127,10 +131,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PMA_RX_FLOW)/global_route.tcl
 # Before detailed route, the clock trunks are routed alone on met3 and met4
 # and kept as fixed wires (flow/clock_trunk_route.tcl, run R19), since the
 # router keeps no layer range of its own for clock nets. Each SRAM side pin
-# is then reached through a via3 and met3 stub, shown to the router as pin
-# metal and drawn into the net after the route (flow/sram_pin_access.tcl),
-# since the router's own access ended in the macro's obstruction (runs R14,
-# R15, R17).
+# is then reached through a via3 and met3 stub, which a copy of the SRAM
+# master carries as pin metal for the route. The stub is drawn into the net
+# after the route and the SRAMs go back to the flow's master
+# (flow/sram_pin_access.tcl), since the router's own access ended in the
+# macro's obstruction (runs R14, R15, R17).
 export PRE_DETAIL_ROUTE_TCL  = $(PMA_RX_FLOW)/route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PMA_RX_FLOW)/route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 25
