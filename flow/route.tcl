@@ -9,4 +9,4 @@ source $::env(PADDING_TCL)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/clock_trunk_route.tcl
 source $flow_dir/sram_pin_access.tcl
-sram_pin_access::extend
+sram_pin_access::swap_to_access

@@ -9,136 +9,149 @@
 # beside the pin's window (runs R15, R17).
 #
 # The router routes no net that already has a wire, so the stub can't be
-# drawn ahead of it. The router is shown the stub as part of the pin instead
-# (extend, before detailed route), and the stub is drawn into each net once
-# the route is done (draw), so that the GDS holds it. odb can't take a box
-# off a master's pin again, so the database's SRAM abstract keeps the stub
-# as pin metal, which the drawn wire covers.
+# drawn ahead of it. The SRAMs are routed on a copy of the master whose side
+# pins carry the via3 and stub as pin metal (flow/sram_access_lef.py), the
+# stub is drawn into each net once the route is done, and the instances go
+# back to the flow's master, whose abstract is the kit's.
 
 namespace eval sram_pin_access {
-  variable sram    sky130_sram_1kbyte_1rw1r_32x256_8
-  variable pins    {}
+  variable sram   sky130_sram_1kbyte_1rw1r_32x256_8
+  variable access sky130_sram_1kbyte_1rw1r_32x256_8_access
+  variable pins   {}
 }
 
-# Via centre 0.12 um inside the edge, stub end 0.89 um beyond it, in the
-# macro's own frame, where the side pins run across its bottom and top edges
-proc sram_pin_access::shapes {box height} {
-  set inset  [ord::microns_to_dbu 0.12]
-  set reach  [ord::microns_to_dbu 0.89]
-  set end    [ord::microns_to_dbu 0.15]
-  set pad3   [ord::microns_to_dbu 0.16]
-  set along3 [ord::microns_to_dbu 0.19]
-  set pad4   [ord::microns_to_dbu 0.165]
-  set cut    [ord::microns_to_dbu 0.10]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[$box yMin] == 0} {
-    set y [expr {$inset}]
-    set out [expr {-$reach}]
-    set met3 [list [expr {$x - $pad3}] [expr {$out - $end}] [expr {$x + $pad3}] [expr {$y + $along3}]]
-  } elseif {[$box yMax] == $height} {
-    set y [expr {$height - $inset}]
-    set out [expr {$height + $reach}]
-    set met3 [list [expr {$x - $pad3}] [expr {$y - $along3}] [expr {$x + $pad3}] [expr {$out + $end}]]
-  } else {
-    return {}
-  }
-  return [list $x $y $out $met3 \
-            [list [expr {$x - $cut}] [expr {$y - $cut}] [expr {$x + $cut}] [expr {$y + $cut}]] \
-            [list [expr {$x - $pad4}] [expr {$y - $pad4}] [expr {$x + $pad4}] [expr {$y + $pad4}]]]
-}
-
-# Side pins of the SRAM master, each with its shapes
-proc sram_pin_access::side_pins {master} {
-  set tech   [ord::get_db_tech]
-  set met4   [$tech findLayer met4]
-  set height [$master getHeight]
-  set pins {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+proc sram_pin_access::swap {from to} {
+  set target [[ord::get_db] findMaster $to]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $from} {
       continue
     }
+    if {![$inst swapMaster $target]} {
+      error "sram_pin_access: [$inst getName] can't be swapped to $to"
+    }
+    incr count
+  }
+  puts "sram_pin_access: $count SRAMs swapped from $from to $to"
+}
+
+# The copy's LEF is read once, after which the database holds it. Its
+# Liberty is read for each corner in every session that has timing views,
+# because swapMaster to a master without a Liberty cell crashes OpenROAD.
+proc sram_pin_access::swap_to_access {} {
+  variable sram
+  variable access
+  if {[[ord::get_db] findMaster $access] eq "NULL"} {
+    read_lef $::env(SRAM_ACCESS_LEF)
+  }
+  if {[get_lib_cells -quiet */$sram] ne {} && [get_lib_cells -quiet */$access] eq {}} {
+    if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne {}} {
+      foreach corner $::env(CORNERS) {
+        read_liberty -corner $corner $::env(SRAM_ACCESS_LIB)
+      }
+    } else {
+      read_liberty $::env(SRAM_ACCESS_LIB)
+    }
+  }
+  swap $sram $access
+}
+
+proc sram_pin_access::swap_to_kit {} {
+  variable sram
+  variable access
+  swap $access $sram
+}
+
+# Via centre, stub end and stub box of each side pin, read from the copy's
+# pins in the macro's own frame
+proc sram_pin_access::side_pins {} {
+  variable access
+  set tech   [ord::get_db_tech]
+  set met3   [$tech findLayer met3]
+  set via3   [$tech findLayer via3]
+  set end    [expr {[$met3 getWidth] / 2}]
+  set master [[ord::get_db] findMaster $access]
+  set middle [expr {[$master getHeight] / 2}]
+  set pins {}
+  foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
+      set cut  {}
+      set stub {}
       foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $met4} {
-          continue
-        }
-        set shapes [shapes $box $height]
-        if {$shapes ne {}} {
-          lappend pins [list $mterm $mpin $shapes]
+        if {[$box getTechLayer] eq $via3} {
+          set cut $box
+        } elseif {[$box getTechLayer] eq $met3} {
+          set stub $box
         }
       }
+      if {$cut eq {} || $stub eq {}} {
+        continue
+      }
+      set x [expr {([$cut xMin] + [$cut xMax]) / 2}]
+      set y [expr {([$cut yMin] + [$cut yMax]) / 2}]
+      if {$y < $middle} {
+        set out [expr {[$stub yMin] + $end}]
+      } else {
+        set out [expr {[$stub yMax] - $end}]
+      }
+      lappend pins [list [$mterm getName] $x $y $out \
+                      [list [$stub xMin] [$stub yMin] [$stub xMax] [$stub yMax]]]
     }
   }
   return $pins
 }
 
-# Once per database, since the extension is stored with the master
-proc sram_pin_access::extend {} {
-  variable sram
-  variable pins
-  set tech   [ord::get_db_tech]
-  set met3   [$tech findLayer met3]
-  set master [[ord::get_db] findMaster $sram]
-  set pins   [side_pins $master]
-  set count 0
-  foreach pin $pins {
-    lassign $pin mterm mpin shapes
-    lassign $shapes x y out box3 cut box4
-    set extended 0
-    foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] eq $met3} {
-        set extended 1
-      }
-    }
-    if {$extended} {
-      continue
-    }
-    odb::dbBox_create $mpin $met3 {*}$box3
-    odb::dbBox_create $mpin [$tech findLayer via3] {*}$cut
-    odb::dbBox_create $mpin [$tech findLayer met4] {*}$box4
-    incr count
-  }
-  puts "sram_pin_access: [llength $pins] side pins of $sram, $count extended by their via3 and met3 stub"
-}
-
-# Stubs into the routed nets, all of them or those named
+# Stubs into the routed nets, all of them or those named, on SRAMs of either
+# master. The stub is widened by a patch to the 0.32 um of the via3's met3
+# pad, since a 0.30 um wire against the pad leaves an m3.2 notch (R23).
 proc sram_pin_access::draw {{names {}}} {
   variable sram
+  variable access
   variable pins
-  set tech   [ord::get_db_tech]
-  set block  [ord::get_db_block]
-  set met4   [$tech findLayer met4]
-  set via3   [$tech findVia M3M4_PR]
-  set master [[ord::get_db] findMaster $sram]
+  set tech  [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set met3  [$tech findLayer met3]
+  set met4  [$tech findLayer met4]
+  set via3  [$tech findVia M3M4_PR]
   if {$pins eq {}} {
-    set pins [side_pins $master]
+    set pins [side_pins]
   }
   set drawn 0
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $master} {
+    if {[[$inst getMaster] getName] ni [list $sram $access]} {
       continue
     }
     set transform [$inst getTransform]
     foreach pin $pins {
-      lassign $pin mterm mpin shapes
-      lassign $shapes x y out
-      set net [[$inst findITerm [$mterm getName]] getNet]
+      lassign $pin name x y out stub
+      set net [[$inst findITerm $name] getNet]
       if {$net eq "NULL" || [$net getWire] eq "NULL"} {
         continue
       }
       if {$names ne {} && [$net getName] ni $names} {
         continue
       }
-      set via [odb::new_Point $x $y]
-      set end [odb::new_Point $x $out]
-      $transform apply $via
-      $transform apply $end
+      set via    [odb::new_Point $x $y]
+      set end    [odb::new_Point $x $out]
+      set corner [odb::new_Point {*}[lrange $stub 0 1]]
+      set across [odb::new_Point {*}[lrange $stub 2 3]]
+      foreach point [list $via $end $corner $across] {
+        $transform apply $point
+      }
+      set ex [$end getX]
+      set ey [$end getY]
       set encoder [odb::dbWireEncoder]
       $encoder append [$net getWire]
       $encoder newPath $met4 ROUTED
       $encoder addPoint [$via getX] [$via getY]
       $encoder addTechVia $via3
-      $encoder addPoint [$end getX] [$end getY]
+      $encoder addPoint $ex $ey
+      $encoder newPath $met3 ROUTED
+      $encoder addPoint $ex $ey
+      $encoder addRect [expr {min([$corner getX], [$across getX]) - $ex}] \
+                       [expr {min([$corner getY], [$across getY]) - $ey}] \
+                       [expr {max([$corner getX], [$across getX]) - $ex}] \
+                       [expr {max([$corner getY], [$across getY]) - $ey}]
       $encoder end
       incr drawn
     }

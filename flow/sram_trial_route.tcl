@@ -16,7 +16,7 @@ write_db $::env(TRIAL_DIR)/sram_trial_grt.odb
 
 if {[info exists ::env(TRIAL_PIN_ACCESS)] && $::env(TRIAL_PIN_ACCESS)} {
   source [file join [file dirname [info script]] sram_pin_access.tcl]
-  sram_pin_access::extend
+  sram_pin_access::swap_to_access
 }
 
 set router_args {}
@@ -27,5 +27,6 @@ detailed_route -output_drc $::env(TRIAL_DIR)/sram_trial_drc.rpt \
   -droute_end_iter $::env(TRIAL_ITERATIONS) -verbose 1 {*}$router_args
 if {[info exists ::env(TRIAL_PIN_ACCESS)] && $::env(TRIAL_PIN_ACCESS)} {
   sram_pin_access::draw
+  sram_pin_access::swap_to_kit
 }
 write_db $::env(TRIAL_DIR)/sram_trial_route.odb
