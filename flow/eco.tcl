@@ -177,6 +177,14 @@ foreach name [dict keys $nets] {
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 reserved_blockages_restore
 
+# The nets routed again at SRAM side pins reach them through the pin metal
+# of the SRAM copy, as in the base's route. The swap waits for the end of
+# the repair, because the copy's Liberty, read after the design, times the
+# SRAM arcs faster at the slow corner (R23: clk0 to dout0[30] in 0.393 ns
+# against the kit's 0.412 ns).
+source $::env(PMA_RX_ROOT)/flow/sram_pin_access.tcl
+sram_pin_access::swap_to_access
+
 # ----------------------------------------------------------------------------
 # Route and fill
 # ----------------------------------------------------------------------------
@@ -184,13 +192,12 @@ reserved_blockages_restore
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# The nets routed again lost their SRAM pin stubs with their wires. The
-# database's SRAM abstract still shows each stub as pin metal, so the router
-# reached it, and the stub is drawn again.
-source $::env(PMA_RX_ROOT)/flow/sram_pin_access.tcl
+# The nets routed again lost their SRAM pin stubs with their wires, and the
+# stub is drawn again. The swap back to the flow's master is the last edit.
 sram_pin_access::draw [dict keys $nets]
 filler_placement $::env(FILL_CELLS)
 global_connect
+sram_pin_access::swap_to_kit
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
