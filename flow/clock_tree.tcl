@@ -344,16 +344,13 @@ foreach pin $sram_far {
 # Root beside the port, driving the spines along the band with no centre
 # stage, which cost 0.67 ns on the global route. The spines are clkbuf_16
 # so that every path still passes an even number of inverters, and they
-# load the root net with 7.5 fF each in place of 38 fF. The 2.5 mm root net
-# takes a rule of double width and spacing on the trunk layers, since it put
-# 0.69 ns of slew on the spines' inputs at ss in R24.
+# load the root net with 7.5 fF each in place of 38 fF. The root net keeps
+# the default rule, because the trunk pass copies its wire into the block
+# and the copy can't carry a non-default rule.
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set root_x [expr {max([$pin_box xMax], [$core xMin])}]
 set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set root_net [clock_buffer ${clock_port}_root $trunk_master $root_x $root_y $port_net]
-
-create_ndr -name clock_root -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-assign_ndr -ndr clock_root -net [$root_net getName]
 
 # Taps by like loads, and spines over four neighbouring taps each. Equal
 # counts left R24's and this tree's taps 0.19 ns apart at ss on the global
