@@ -8,156 +8,67 @@
 # the hook's own session would reuse the router's design and miss the FIXED
 # type.
 
+source [file join [file dirname [file normalize [info script]]] clock_trunk_hold.tcl]
+
 # ----------------------------------------------------------------------------
-# Trunk nets
+# Trunks routed again, in a session of its own
 # ----------------------------------------------------------------------------
 
-# The chip's list less any net that drives an SRAM clock pin, which is a leaf
-proc trunk_route_nets {block} {
-  set sram  sky130_sram_1kbyte_1rw1r_32x256_8
-  set names {}
-  foreach name [clock_trunk_nets] {
-    set net [$block findNet $name]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $sram &&
-          [[$iterm getMTerm] getName] in {clk0 clk1}} {
-        set leaf 1
-      }
-    }
-    if {!$leaf} {
-      lappend names $name
-    }
-  }
-  return $names
-}
+# The block as it stands after a route. Only the trunks' wires are copied
+# back, so every other wire is made FIXED and its net loses its guides, to
+# keep the router from moving any of them to make room.
+if {[info exists ::env(CLOCK_TRUNK_PASS)] && $::env(CLOCK_TRUNK_PASS) eq "reroute"} {
+  set stem $::env(CLOCK_TRUNK_REROUTE)
+  read_db $stem.odb
+  source $::env(CLOCK_TRUNKS_TCL)
 
-# Trunk nets named in a router fault report
-proc trunk_route_faulty {report names} {
-  set faulty {}
-  if {![file exists $report]} {
-    return $faulty
-  }
-  set channel [open $report]
-  set text [read $channel]
+  set block [ord::get_db_block]
+  set channel [open $stem.nets]
+  set names [split [string trim [read $channel]] \n]
   close $channel
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set name [string map {\\ {}} $name]
-    foreach trunk $names {
-      if {[string map {\\ {}} $trunk] eq $name} {
-        lappend faulty $trunk
-      }
+  set keep [dict create]
+  foreach name $names {
+    dict set keep $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  return [lsort -unique $faulty]
-}
-
-# ----------------------------------------------------------------------------
-# Wire copy
-# ----------------------------------------------------------------------------
-
-# Decodes a wire into a list, so that it can be written again with another
-# wire type, into its own net or into the same net of another database. A
-# patch rectangle is read from the wire's own data, because the decoder's
-# getRect takes output arguments, which Tcl can't pass. Its four offsets
-# follow the opcode.
-proc trunk_route_decode {wire} {
-  set ops {}
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
+      continue
     }
-    switch -- $op \
-      $odb::dbWireDecoder_PATH {
-        lappend ops [list path [[$decoder getLayer] getName]]
-      } $odb::dbWireDecoder_JUNCTION {
-        lappend ops [list junction [$decoder getJunctionValue]]
-      } $odb::dbWireDecoder_SHORT {
-        lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName]]
-      } $odb::dbWireDecoder_VWIRE {
-        lappend ops [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName]]
-      } $odb::dbWireDecoder_POINT {
-        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
-      } $odb::dbWireDecoder_POINT_EXT {
-        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
-      } $odb::dbWireDecoder_VIA {
-        lappend ops [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
-      } $odb::dbWireDecoder_TECH_VIA {
-        lappend ops [list techvia [$decoder getJunctionId] [[$decoder getTechVia] getName]]
-      } $odb::dbWireDecoder_RECT {
-        set id [$decoder getJunctionId]
-        lappend ops [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] \
-                               [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
-      } $odb::dbWireDecoder_ITERM {
-        set iterm [$decoder getITerm]
-        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      } $odb::dbWireDecoder_BTERM {
-        lappend ops [list bterm [[$decoder getBTerm] getName]]
-      } default {
-        odb::delete_dbWireDecoder $decoder
-        error "clock_trunk_route: wire opcode $op of [[$wire getNet] getName] is not copied"
-      }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $ops
-}
-
-proc trunk_route_encode {net ops type} {
-  set block [$net getBlock]
-  set tech  [[$block getDataBase] getTech]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set wire    [odb::dbWire_create $net]
-  set encoder [odb::new_dbWireEncoder]
-  $encoder begin $wire
-  set ids [dict create]
-  foreach op $ops {
-    set args [lassign $op kind]
-    switch -- $kind {
-      path {
-        $encoder newPath [$tech findLayer [lindex $args 0]] $type
-      }
-      junction {
-        $encoder newPath [dict get $ids [lindex $args 0]] $type
-      }
-      short {
-        lassign $args junction layer
-        $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type
-      }
-      vwire {
-        lassign $args junction layer
-        $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type
-      }
-      point {
-        set point [lassign $args id]
-        dict set ids $id [$encoder addPoint {*}$point]
-      }
-      via {
-        lassign $args id name
-        dict set ids $id [$encoder addVia [$block findVia $name]]
-      }
-      techvia {
-        lassign $args id name
-        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
-      }
-      rect {
-        $encoder addRect {*}$args
-      }
-      iterm {
-        lassign $args inst mterm
-        $encoder addITerm [[$block findInst $inst] findITerm $mterm]
-      }
-      bterm {
-        $encoder addBTerm [$block findBTerm [lindex $args 0]]
-      }
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      trunk_route_encode $net [trunk_route_decode $wire] FIXED
+      incr held
     }
   }
-  $encoder end
-  odb::delete_dbWireEncoder $encoder
+  puts "clock_trunk_route: $held other wires FIXED"
+
+  set_routing_layers -signal met3-met4 -clock met3-met4
+  set report $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt
+  detailed_route -droute_end_iter 10 -verbose 1 -output_drc $report
+
+  set faulty [trunk_route_faulty $report $names]
+  set channel [open $stem.wires w]
+  foreach name $names {
+    set net  [$block findNet $name]
+    set wire [$net getWire]
+    if {$name in $faulty} {
+      puts $channel [list $name {} {} {} faulty]
+    } elseif {$wire eq "NULL"} {
+      puts $channel [list $name {} {} {} unrouted]
+    } else {
+      puts $channel [list $name [clock_trunk::pins $net] [trunk_route_decode $wire] \
+                       [lindex [clock_trunk::shapes $wire] 1] fixed]
+    }
+  }
+  close $channel
+  puts "clock_trunk_route: [llength $names] trunks routed again on met3-met4, [llength $faulty] faulty"
+  exit 0
 }
 
 # ----------------------------------------------------------------------------
@@ -193,8 +104,50 @@ if {[info exists ::env(CLOCK_TRUNK_PASS)]} {
   set_routing_layers -signal $layers -clock met3-met4
 
   set report $::env(REPORTS_DIR)/5_2_trunks_${pass}_drc.rpt
-  detailed_route -droute_end_iter 10 -verbose 1 \
-    -output_drc $report -output_maze $::env(RESULTS_DIR)/5_2_trunks_${pass}_maze.log
+  set route_args [list -droute_end_iter 10 -verbose 1 \
+    -output_drc $report -output_maze $::env(RESULTS_DIR)/5_2_trunks_${pass}_maze.log]
+  detailed_route {*}$route_args
+
+  # Trunk antennas
+  # The diodes are legalized with every other cell LOCKED, so that they are
+  # the only cells that move and the block's own placement stays valid
+  # when they are copied into it. Wires of the first pass are held through
+  # the second pass's rounds.
+  source $::env(PADDING_TCL)
+  clock_trunk::take $block $names
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    clock_trunk::restore $block
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_2_trunks_${pass}_antennas.log
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The flow's later antenna rounds name their diodes ANTENNA_n too
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk_diode_* [$inst getName]]} {
+      incr diodes
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst rename clock_trunk_diode_[incr diodes]
+    }
+  }
+  puts "clock_trunk_route: $diodes trunk diodes"
+  clock_trunk::firm $block $names
 
   # Clean trunks become FIXED. Faulty ones are cleared for the second pass,
   # or kept ROUTED after it.
@@ -270,6 +223,24 @@ odb::read_db $trunk_db $::env(RESULTS_DIR)/5_2_trunks_${last}.odb
 set trunk_block [[$trunk_db getChip] getBlock]
 set block       [ord::get_db_block]
 
+# Diodes of the trunk pass, with their connections
+set added 0
+foreach inst [$trunk_block getInsts] {
+  if {[$block findInst [$inst getName]] ne "NULL"} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster [[$inst getMaster] getName]] [$inst getName]]
+  $copy setOrient [$inst getOrient]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus [$inst getPlacementStatus]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$block findNet [[$iterm getNet] getName]]
+    }
+  }
+  incr added
+}
+
 set counts [dict create fixed 0 faulty 0 unrouted 0]
 dict for {name state} $states {
   dict incr counts $state
@@ -283,4 +254,15 @@ dict for {name state} $states {
 odb::dbDatabase_destroy $trunk_db
 
 puts "clock_trunk_route: [dict get $counts fixed] trunks fixed,\
-  [dict get $counts faulty] left ROUTED with faults, [dict get $counts unrouted] unrouted"
+  [dict get $counts faulty] left ROUTED with faults, [dict get $counts unrouted] unrouted, $added diodes added"
+
+# Held trunk wires, for the route's antenna rounds and the ECO
+set fixed {}
+dict for {name state} $states {
+  if {$state eq "fixed"} {
+    lappend fixed $name
+  }
+}
+clock_trunk::firm $block [dict keys $states]
+clock_trunk::take $block $fixed
+clock_trunk::save $::env(RESULTS_DIR)/5_2_trunks.wires
