@@ -138,7 +138,10 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # Antennas are repaired in the project's global route step, where most are
 # mended, and again after detailed route for what the route leaves, mostly
 # SRAM inputs on met4 (R15: 99 nets). Each round routes the block again.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# The trunks' own are repaired in the trunk pass. The rounds after detailed
+# route run in POST_DETAIL_ROUTE_TCL, which restores the trunk wires ahead of
+# each route (R23 lost five trunks in the stock rounds).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ----------------------------------------------------------------------------

@@ -1,11 +1,39 @@
 # ============================================================================
-# route_post.tcl    SRAM pin access stubs after detailed route
+# route_post.tcl    Antenna rounds, trunk wires and SRAM stubs after route
 # ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Antenna rounds
+# ----------------------------------------------------------------------------
+
+# The stock rounds leave no hook between a repair and its route, so they are
+# skipped (SKIP_ANTENNA_REPAIR_POST_DRT) and run here with the stock
+# arguments. Each round restores the trunks after its repair, which
+# destroys the wire of every net beside a new diode. A trunk whose pins
+# changed is routed again only after the last round, because the router
+# would keep its old wire in view for the rounds that follow.
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  if {$round > 1 && ![check_antennas]} {
+    break
+  }
+  if {![repair_antennas] && $round == 1} {
+    break
+  }
+  clock_trunk::restore $block
+  log_cmd detailed_route {*}$::all_args
+}
+clock_trunk::verify $block
+
+# ----------------------------------------------------------------------------
+# SRAM stubs
+# ----------------------------------------------------------------------------
 
 sram_pin_access::draw
 
 # The flow stops on an unrouted net without writing the route, so the route
 # is kept for the ECO stage and the nets are named
-if {![[ord::get_db_block] designIsRouted 1]} {
+if {![$block designIsRouted 1]} {
   write_db $::env(RESULTS_DIR)/5_2_route_unrouted.odb
 }
