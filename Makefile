@@ -104,9 +104,10 @@ final: route
 
 # The last timing misses and router faults are fixed on the routed block in
 # a variant of its own, from which sign-off and the views are taken
-ECO_FILES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.tsv
+ECO_FILES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.tsv 5_2_trunks.wires
 
-$(call RESULTS,eco)/6_final.odb: $(call RESULTS,base)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl
+$(call RESULTS,eco)/6_final.odb: $(call RESULTS,base)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl \
+                                  $(ROOT)/flow/clock_trunk_hold.tcl
 	rm -rf $(call VARIANT,eco)
 	mkdir -p $(call VARIANT,eco)
 	cp $(call RESULTS,base)/6_final.odb $(call RESULTS,eco)/6_0_eco_in.odb

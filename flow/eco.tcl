@@ -15,6 +15,10 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+source $::env(PMA_RX_ROOT)/flow/clock_trunk_hold.tcl
+clock_trunk::load $::env(RESULTS_DIR)/5_2_trunks.wires
+clock_trunk::restore $block
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
@@ -181,8 +185,10 @@ reserved_blockages_restore
 # Route and fill
 # ----------------------------------------------------------------------------
 
+clock_trunk::restore $block
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+clock_trunk::verify $block
 
 # The nets routed again lost their SRAM pin stubs with their wires. The
 # database's SRAM abstract still shows each stub as pin metal, so the router
