@@ -10,10 +10,11 @@ set block [ord::get_db_block]
 
 # The stock rounds leave no hook between a repair and its route, so they are
 # skipped (SKIP_ANTENNA_REPAIR_POST_DRT) and run here with the stock
-# arguments. Each round restores the trunks after its repair, which
-# destroys the wire of every net beside a new diode. A trunk whose pins
-# changed is routed again only after the last round, because the router
-# would keep its old wire in view for the rounds that follow.
+# arguments. Each round restores the trunks after its repair, because the
+# repair destroys the wires of the nets it touches (R23: four trunks beside
+# new diodes). A trunk whose pins changed is routed again only after the
+# last round, because the router would keep its old wire in view for the
+# rounds that follow.
 for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
   if {$round > 1 && ![check_antennas]} {
     break
@@ -24,7 +25,12 @@ for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} 
   clock_trunk::restore $block
   log_cmd detailed_route {*}$::all_args
 }
-clock_trunk::verify $block
+
+# The route is kept for a look at the trunk that still differs
+if {[catch {clock_trunk::verify $block} message]} {
+  write_db $::env(RESULTS_DIR)/5_2_route_trunks.odb
+  error $message
+}
 
 # ----------------------------------------------------------------------------
 # SRAM stubs
