@@ -184,6 +184,49 @@ reserved_blockages_restore
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
+# ----------------------------------------------------------------------------
+# Antenna rounds
+# ----------------------------------------------------------------------------
+
+# Repair and route again as the route step does, while check_antennas finds
+# a net. Every placed cell is locked meanwhile, so that only the new diodes
+# move. The repair leaves its diodes FIRM, some against a padded neighbour
+# (R22), so they are freed and legalized before the route. It also resets
+# its gates' status, so each cell gets its own back.
+set rounds 0
+while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    set placement [$inst getPlacementStatus]
+    dict set status $inst $placement
+    if {$placement eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_antennas
+  foreach inst [$block getInsts] {
+    if {![dict exists $status $inst]} {
+      $inst setPlacementStatus PLACED
+    } elseif {[dict get $status $inst] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus [dict get $status $inst]
+    }
+  }
+  detailed_placement
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  incr rounds
+}
+puts "eco: $rounds antenna rounds"
+
+# ----------------------------------------------------------------------------
+# Stubs and fill
+# ----------------------------------------------------------------------------
+
 # The nets routed again lost their SRAM pin stubs with their wires. The
 # database's SRAM abstract still shows each stub as pin metal, so the router
 # reached it, and the stub is drawn again.
@@ -192,6 +235,14 @@ sram_pin_access::draw [dict keys $nets]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Supply check
+# probec_p_8 has its supply pins on met5 only. One such cell makes met5 the
+# top layer of the supply nets, from which the grid check feeds them, and
+# R23's grid was then cut off whole. The stage stops here, before writing.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
