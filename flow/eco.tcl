@@ -196,7 +196,58 @@ sram_pin_access::swap_to_access
 clock_trunk::restore $block
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antenna rounds
+# ----------------------------------------------------------------------------
+
+# Repair and route again as the route step does, while check_antennas finds
+# a net. Every placed cell is locked meanwhile, so that only the new diodes
+# move. The repair leaves its diodes FIRM, some against a padded neighbour
+# (R22), so they are freed and legalized before the route. It also resets
+# its gates' status, so each cell gets its own back. The nets of the new
+# diodes lose their wires, and their SRAM stubs are drawn again below.
+set rounds 0
+while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    set placement [$inst getPlacementStatus]
+    dict set status $inst $placement
+    if {$placement eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_antennas
+  foreach inst [$block getInsts] {
+    if {![dict exists $status $inst]} {
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] 1
+        }
+      }
+    } elseif {[dict get $status $inst] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus [dict get $status $inst]
+    }
+  }
+  detailed_placement
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  clock_trunk::restore $block
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  incr rounds
+}
+puts "eco: $rounds antenna rounds"
 clock_trunk::verify $block
+
+# ----------------------------------------------------------------------------
+# Stubs and fill
+# ----------------------------------------------------------------------------
 
 # The nets routed again lost their SRAM pin stubs with their wires, and the
 # stub is drawn again. The swap back to the flow's master is the last edit.
@@ -205,6 +256,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 sram_pin_access::swap_to_kit
 check_placement -verbose
+
+# Supply check
+# probec_p_8 has its supply pins on met5 only. One such cell makes met5 the
+# top layer of the supply nets, from which the grid check feeds them, and
+# R23's grid was then cut off whole. The stage stops here, before writing.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
