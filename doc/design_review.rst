@@ -214,3 +214,50 @@ each with its fix and what is still open.
                                                             nets split on their own pins are routed again   signoff on the ECO's database
                                                             (R20).
    =====  ======================================  ========  ==============================================  ==========================================
+
+6 Findings of the Closure Plan after R23
+========================================
+
+The plan for the closure pass was read against the requirements, with the
+records of R19 to R24 and the flow's scripts, and five faults were shown.
+The cause of the ECO's supply cut (L-19) was not found by reading, and was
+found by a probe of the ECO's steps. The table gives each finding with its
+fix and the run that covers it.
+
+.. table:: Findings of the closure plan after R23
+
+   =====  ======================================  ========  ==============================================  ==========================================
+   No.    Failing case                            Severity  Fix                                             Covered by
+   =====  ======================================  ========  ==============================================  ==========================================
+   L-14   The trunk wires are protected only in   Serious   The trunk pass repairs the trunks' own          the clock-trunk check on the final
+          the first detailed route of a                     antennas and makes the clock cells FIRM. The    database of run R25, and the trunk
+          session. R23 lost five trunk nets in              antenna rounds run in the route step's post     comparison at the end of each route
+          the first antenna round, four of them             hook and in the ECO, each restoring the trunk   session
+          beside new diodes.                                wires before its route, and the stage stops
+                                                            on a trunk that still differs.
+   L-15   The trial slew measure and signoff      Serious   The measure reads signoff's 9,722 register      signoff's clocks check on run R25's
+          read different pins (9,425 against                clock pins. On R23 it gives signoff's 393.65    final database
+          9,722), and clk_ring was never                    ps, all 2,268 misses on clk_sym, and clk_ring
+          measured.                                         108.81 ps, so clk_ring keeps its tree.
+   L-16   R24's skew margin (55 ps) is smaller    Moderate  The tree is built on the pass's own             the project's clock-tree check on run
+          than the moves already seen between               placement, the far SRAM drivers are chosen      R25's final database
+          builds, and the root and spines take              from the band-edge lengths of a global route
+          1.7 ns.                                           kept with its generator, and the taps are cut
+                                                            by load. The root and spines are not cut: a
+                                                            wider rule on the root net can't pass the
+                                                            trunk copy, and repeaters were slower.
+   L-17   Swapping the SRAM master back           Serious   A copy of the master carries the access as      signoff's macros, lvs and drc on run
+          collides with the ECO's route and                 pin metal. Every route session swaps the        R25's ECO database
+          with the access script, which finds               SRAMs to it and back to the flow's master as
+          the master by name.                               its last edit, and the stubs are drawn on
+                                                            either master.
+   L-18   The project's repair sessions run       Moderate  The global route step, its repair session and   the reserved-track check on run R25's
+          without the kit's dont-use list, and              the ECO set the kit's dont-use cells after      final database
+          R23's repair took probec_p_8, whose               loading.
+          met4 stands on a reserved track.
+   L-19   R23's ECO database cuts VDD and VSS     Serious   The cause is the probec_p_8 of L-18, which the  signoff's grid and ir checks on run
+          off from more than 2,000 pins, while              ECO's setup repair took. Its supply pins are    R25's ECO database, and the ECO's own
+          the base database is connected.                   on met5 only, so the grid check fed both nets   grid check before it writes
+                                                            from it and found the whole grid cut off. The
+                                                            ECO now checks both nets before it writes.
+   =====  ======================================  ========  ==============================================  ==========================================

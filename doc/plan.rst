@@ -381,11 +381,16 @@ the obstruction beside the pin's window (run R17). Each side pin is
 therefore reached through a via3 at its centre on the moved track, whose
 0.33 um met4 pad lies within the pin's height, and a met3 stub on the pin's
 track out to the first met4 track beyond the edge. The router routes no
-net that already has a wire, so the via and stub are added to the SRAM's
-pins in the database before detailed route, the router reaches each pin on
-met3 at the stub, and the stub is drawn into each net after the route, so
-that the GDS holds it. The database's SRAM abstract keeps the stub as pin
-metal, which the drawn wire covers exactly.
+net that already has a wire, and odb can't take a shape off a master's pin
+again, so the route runs on a copy of the SRAM master whose side pins carry
+the via3, pad and stub as pin metal (flow/sram_access_lef.py writes it from
+the flow's LEF, with the same antenna gate areas, and a Liberty view under
+its name). Before detailed route every SRAM is swapped to the copy, and the
+router reaches each side pin on met3 at the stub's end. After the last
+route the stub is drawn into each net, 0.32 um wide to match the via3's
+met3 pad, and every SRAM is swapped back to the flow's master, so that the
+final database and the GDS hold the kit's abstract. The ECO stage swaps to
+the copy before its route and back as its last edit.
 
 Soft placement blockages cover the read and write channels, so that the
 placer keeps the logic out of the channel mouths. The write channel of the
