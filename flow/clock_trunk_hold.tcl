@@ -162,6 +162,55 @@ proc trunk_route_encode {net ops type} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM pin edges
+# ----------------------------------------------------------------------------
+
+# The SRAM edge that faces the logic band carries met3 pins, which the
+# block's route reaches from below on the met3 tracks just outside the edge.
+# A trunk routed there first is FIXED, and the pin nets short against it
+# (R25's first route: 15 shorts under g_table[0]'s pins, all with the
+# north SRAM driver net clk_sym_sram_3_branch_net on the met3 track 0.49 um
+# below the edge). In a trunk session, met3 is therefore blocked along each
+# such edge over the macro's width, two met3 tracks deep (0.68 um pitch),
+# and the blockages are taken out again before the session writes.
+namespace eval clock_trunk {}
+
+proc clock_trunk::edge_keepouts {block} {
+  set sram  sky130_sram_1kbyte_1rw1r_32x256_8
+  set dbu   [$block getDbUnitsPerMicron]
+  set depth [expr {round(1.6 * $dbu)}]
+  set layer [[[ord::get_db] getTech] findLayer met3]
+  set core  [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![string match ${sram}* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+      set low  [expr {[$box yMin] - $depth}]
+      set high [$box yMin]
+    } else {
+      set low  [$box yMax]
+      set high [expr {[$box yMax] + $depth}]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer [$box xMin] $low [$box xMax] $high]
+  }
+  if {![llength $keepouts]} {
+    error "clock_trunk: no SRAM for the pin-edge keep-outs"
+  }
+  puts "clock_trunk: [llength $keepouts] SRAM pin edges kept free on met3"
+  return $keepouts
+}
+
+proc clock_trunk::drop_keepouts {keepouts} {
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Held wires
 # ----------------------------------------------------------------------------
 

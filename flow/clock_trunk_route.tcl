@@ -49,8 +49,10 @@ if {[info exists ::env(CLOCK_TRUNK_PASS)] && $::env(CLOCK_TRUNK_PASS) eq "rerout
   puts "clock_trunk_route: $held other wires FIXED"
 
   set_routing_layers -signal met3-met4 -clock met3-met4
+  set keepouts [clock_trunk::edge_keepouts $block]
   set report $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt
   detailed_route -droute_end_iter 10 -verbose 1 -output_drc $report
+  clock_trunk::drop_keepouts $keepouts
 
   set faulty [trunk_route_faulty $report $names]
   set channel [open $stem.wires w]
@@ -102,6 +104,7 @@ if {[info exists ::env(CLOCK_TRUNK_PASS)]} {
   # Layer range of the pass
   set layers [expr {$pass == 1 ? "met3-met4" : "met2-met4"}]
   set_routing_layers -signal $layers -clock met3-met4
+  set keepouts [clock_trunk::edge_keepouts $block]
 
   set report $::env(REPORTS_DIR)/5_2_trunks_${pass}_drc.rpt
   set route_args [list -droute_end_iter 10 -verbose 1 \
@@ -130,6 +133,7 @@ if {[info exists ::env(CLOCK_TRUNK_PASS)]} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_2_trunks_${pass}_antennas.log
+  clock_trunk::drop_keepouts $keepouts
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
