@@ -127,12 +127,19 @@ if {[info exists ::env(CLOCK_TRUNK_PASS)]} {
       lappend locked $inst
     }
   }
+  # repair_antennas sets its diodes beside the gate without the chip's
+  # padding, and the trunk diodes are FIRM from here on, so no later
+  # legalization could move them (R25: 7 of 9 abutted a padded clock gate,
+  # and the ECO's placement check stopped on them). The padding was sourced
+  # above, so the legalizer moves the new diodes clear of it.
   for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
     repair_antennas
+    detailed_placement
     clock_trunk::restore $block
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_2_trunks_${pass}_antennas.log
+  check_placement -verbose
   clock_trunk::drop_keepouts $keepouts
   foreach inst $locked {
     $inst setPlacementStatus PLACED
