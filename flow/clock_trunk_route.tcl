@@ -128,13 +128,28 @@ if {[info exists ::env(CLOCK_TRUNK_PASS)]} {
     }
   }
   # repair_antennas sets its diodes beside the gate without the chip's
-  # padding, and the trunk diodes are FIRM from here on, so no later
-  # legalization could move them (R25: 7 of 9 abutted a padded clock gate,
-  # and the ECO's placement check stopped on them). The padding was sourced
-  # above, so the legalizer moves the new diodes clear of it.
+  # padding and leaves them FIRM, and the trunk diodes stay FIRM from here
+  # on, so no later legalization could move them (R25: 7 of 9 abutted a
+  # padded clock gate, and the ECO's placement check stopped on them). The
+  # new diodes are therefore made PLACED, and with the padding sourced above
+  # the legalizer moves them clear of it. A round's diodes are locked after
+  # it, so that a later round's legalization leaves their wires alone.
+  set seen $before
   for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
     repair_antennas
+    set fresh {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $seen [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        lappend fresh $inst
+      }
+    }
     detailed_placement
+    foreach inst $fresh {
+      dict set seen [$inst getName] 1
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
     clock_trunk::restore $block
     detailed_route {*}$route_args
   }
