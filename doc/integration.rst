@@ -2,26 +2,163 @@
 pma_rx Integration Notes
 =============================
 
+These notes are the datasheet of pma_rx release 1.0 as a hard block. Every
+measured figure comes from the released database, the ECO stage's final
+database of run R25 at commit 9cab98a, unless its row names another run.
+Section 10 says what was run for these figures and what was not.
+
 1 Block
 =======
 
 pma_rx is delivered as a hard block with its GDS, LEF, Liberty views,
-netlist, SPEF and SDC. It uses met1 to met4. met5 over the block belongs to
-the chip, and the block's supply pins are its met4 straps.
+netlists, SPEF and SDC (section 8). It uses met1 to met4. met5 over the
+block belongs to the chip, and the block's supply pins are its met4 straps.
 
 .. table:: Outline
 
-   ==================  ==========================
+   ==================  ===============================================
    Item                Value
-   ==================  ==========================
-   Die                 2894.78 x 1821.72 um
-   Core offset         10.12 um (x), 13.60 um (y)
+   ==================  ===============================================
+   Die                 2895.24 x 1821.72 um (5,274,274 um2)
+   Core                2875.00 x 1795.20 um at (10.12, 13.60) um
    Top signal layer    met4
    Top supply layer    met4
-   Supplies            VDD, VSS (1.8 V nominal)
-   ==================  ==========================
+   Supplies            VDD, VSS (1.8 V nominal; timed at 1.60 V, ss)
+   SRAMs               8 x sky130_sram_1kbyte_1rw1r_32x256_8
+   Standard cells      549,861 instances with fill and taps (final report of the ECO stage)
+   Utilization         44.03% at the floorplan, 46% in the final report
+   Signed off          no: signoff fails antenna (2 nets) and electrical (1 pin)
+   ==================  ===============================================
 
-2 Power
+2 Ports
+=======
+
+The table gives every signal port by edge, with its layer and the span of
+its pin centres along the edge, in um from the die's lower-left corner
+(x on the north and south edges, y on the west and east edges). It was
+written by scripts/views/port_table.py from the released database. The
+budget is the share of the clock period that the chip may use outside the
+block: an input arrives at most that long after, and an output is
+captured no earlier than that long after, the block's mean clock arrival
+at its registers (section 3). The pma_rx Interface, section 2, gives each
+port's function.
+
+.. table:: Ports of the released database (run R25)
+
+   =====  ============  ======  ====  =====  ==================  ==================
+   Edge   Port          Dir     Bits  Layer  Position (um)       Budget
+   =====  ============  ======  ====  =====  ==================  ==================
+   West   afe_adc0      input   10    met3   829.94 to 878.90    4.7 ns
+   West   afe_adc1      input   10    met3   883.66 to 933.30    4.7 ns
+   West   afe_phase     output  7     met3   938.74 to 970.70    4.7 ns
+   West   afe_tx_sym    output  2     met3   976.14 to 982.26    4.7 ns
+   West   clk_sym       input   1     met3   987.02              clock
+   West   rst_sym_n     input   1     met3   993.14              async
+   North  clk_ring      input   1     met2   1437.27             clock
+   North  ring_sdi      input   1     met2   1441.87             20.0 ns (clk_ring)
+   North  ring_sdo      output  1     met2   1446.47             20.0 ns (clk_ring)
+   North  ring_upd      input   1     met2   1451.07             20.0 ns (clk_ring)
+   North  rst_ring_n    input   1     met2   1455.67             async
+   East   pcs_rx_sym    output  2     met3   894.54 to 900.66    6.0 ns
+   East   pcs_rx_valid  output  1     met3   905.42              6.0 ns
+   East   pcs_tx_ready  output  1     met3   911.54              6.0 ns
+   East   pcs_tx_sym    input   2     met3   916.30 to 922.42    6.0 ns
+   East   pcs_tx_valid  input   1     met3   927.18              6.0 ns
+   South  scan_en       input   1     met2   1389.43             6.0 ns (static)
+   South  scan_in       input   12    met2   1393.57 to 1444.63  6.0 ns (static)
+   South  scan_out      output  12    met2   1449.23 to 1499.83  6.0 ns (static)
+   South  test_mode     input   1     met2   1504.43             static
+   =====  ============  ======  ====  =====  ==================  ==================
+
+scan_en, test_mode, scan_in and rst_*_n hold their budgets in the
+constraints, but are static or asynchronous in functional use. Every output
+is driven from a register. In the shift mode every port is timed against
+the 25 MHz tester clock on both clock ports.
+
+3 Clocks
+========
+
+clk_sym arrives at the west edge and clk_ring at the north edge. The AFE
+and PCS interfaces are clocked from the same clk_sym root as the block, so
+their own clock insertion should match the block's. The table gives the
+insertion delay from the clock port to the register clock pins, measured
+on the released database by the project's clock-tree check with the ECO
+stage's extraction (6_final.spef; the SRAM clock pins are included for
+clk_sym).
+
+.. table:: Clock insertion delay and skew (run R25)
+
+   ========  =========  =======  ==================  =========  =================
+   Clock     Period     Corner   Insertion (ns)      Skew (ns)  Cap
+   ========  =========  =======  ==================  =========  =================
+   clk_sym   13.333 ns  ss       2.587 to 3.168      0.581      3.5 ns, 0.6 ns
+   clk_sym   13.333 ns  ff       1.063 to 1.331      0.268      -
+   clk_ring  40.0 ns    ss       2.161 to 2.480      0.319      3.5 ns, 0.6 ns
+   clk_ring  40.0 ns    ff       0.812 to 0.955      0.143      -
+   ========  =========  =======  ==================  =========  =================
+
+The port budgets count from the arrival at the register nearest the mean,
+which the hand-off SDCs hold as figures (section 8.4):
+
+.. table:: Arrival at the reference register (run R25)
+
+   ========  ======  ===============  ===============
+   Clock     Mode    ss, max RC (ns)  ff, min RC (ns)
+   ========  ======  ===============  ===============
+   clk_sym   func    2.681 to 2.963   1.019 to 1.126
+   clk_sym   shift   2.681 to 2.963   1.019 to 1.126
+   clk_ring  func    2.202 to 2.433   0.794 to 0.878
+   clk_ring  shift   2.202 to 2.433   0.794 to 0.878
+   ========  ======  ===============  ===============
+
+The clock-pin slew at typical, which signoff caps at 150 ps, was met: signoff's clocks check passed all 13 items on the released
+database (run R25). On global-route parasitics the project's measure read
+101.75 ps at worst on clk_sym and 109.59 ps on clk_ring.
+
+4 Resets
+========
+
+Both resets are asynchronous, active low, and are synchronized to their own
+clocks inside the block, with asynchronous assertion and a release after two
+edges of that clock. test_mode bypasses both synchronizers. The pma_rx
+Interface, section 6, says what each reset clears.
+
+.. table:: Resets
+
+   ===========  ======  ==============================  ==================
+   Reset        Edge    Minimum low time                Release
+   ===========  ======  ==============================  ==================
+   rst_sym_n    West    4 clk_sym cycles (53.3 ns)      free, either order
+   rst_ring_n   North   4 clk_ring cycles (160 ns)      free, either order
+   ===========  ======  ==============================  ==================
+
+The constraints time each reset input to the first synchronizer stage
+within one clk_sym period (13.333 ns) with no hold check.
+
+5 Test
+======
+
+Every flop and clock gate is a scan twin. Twelve chains run from scan_in
+to scan_out on the south edge, stitched after placement in the order of a
+Hilbert curve over the flops.
+
+.. table:: Scan chains
+
+   ==========================  ================================================
+   Item                        Value
+   ==========================  ================================================
+   Chains                      12, from scan_in[k] to scan_out[k]
+   Test ports                  scan_en, test_mode, scan_in[11:0], scan_out[11:0]
+   Shift clock                 25 MHz on clk_sym and clk_ring from one tester clock
+   Shift set-up                scan_en and test_mode high, both resets high
+   Chain lengths               810 flops each; chain 2 also holds the two
+                               lockup latches (dlxtn) around its block of the
+                               327 clk_ring flops (positions 150 to 476,
+                               latches at 149 and 477)
+   Shift simulated             every chain shifts in order (scripts/scan_shift.py on the released database, 826 shifts)
+   ==========================  ================================================
+
+6 Power
 =======
 
 The block's met4 straps are 1.6 um wide and lie midway between reserved met4
@@ -39,36 +176,39 @@ block strap of the same net.
    VSS    3.2 um       67.5 + 90 k um                90 um
    =====  ===========  ============================  ===============
 
-Signoff's power sources are these crossings, written by the power-source
-script from the routed database. The static IR drop of each rail must stay
+Signoff's power sources are these crossings, written by
+scripts/power_sources.py from the routed database into
+signoff/power_sources.toml. The static IR drop of each rail must stay
 within 3% at the workload's power with 5 mW counted for each SRAM. Straps
 further apart than these raise the drop.
 
-3 Clocks and Timing
-===================
+.. table:: Static IR drop (signoff, run R25)
 
-clk_sym arrives with the AFE's samples at the west edge and clk_ring at the
-north edge. The AFE and PCS interfaces are clocked from the same clk_sym root
-as the block, so their own clock insertion should match the block's, which
-is at most 3.5 ns with at most 0.6 ns of skew at the slow corner. Port
-budgets are given in the pma_rx Interface and count from the mean clock
-arrival at the block's registers.
+   =====  ===============  ===============
+   Net    Worst drop       Limit
+   =====  ===============  ===============
+   VDD    0.90%            3%
+   VSS    0.90%            3%
+   =====  ===============  ===============
 
-4 Reserved Tracks
-=================
+Signoff fed VDD at 1,366 and VSS at 1,420 crossings with ideal supplies
+(static analysis, 5 mW counted for each SRAM), at a block power of 170.51 mW
+from the workload's activity.
+
+7 Keep-outs and Reserved Tracks
+===============================
 
 Every fourth met4 track (x = 0.46 + 3.68 k um from the die origin) is kept
-free of block shapes outside the SRAMs, for the chip's port-to-port control
-and test routing. The chip may route met4 on those tracks across the block.
+free of block shapes within 0.45 um outside the SRAMs, for the chip's
+port-to-port control and test routing. The chip may route met4 of 0.30 um
+on those tracks across the block, outside the SRAM footprints, where the
+SRAMs use met4. The project's reserved-track check reads 0 misses on the
+released database.
 
-5 Test
-======
+The block has no other keep-out. It has no met5 and no via4, so the chip may
+route met5 anywhere over it as long as the straps of section 6 are kept.
 
-Twelve scan chains run from scan_in to scan_out on the south edge. In shift
-mode both clocks are driven from one 25 MHz tester clock, scan_en and
-test_mode are high, and both resets are held inactive.
-
-6 Hand-off Views
+8 Hand-off Views
 ================
 
 The hand-off views are built from the final database and its GDS into
@@ -107,30 +247,19 @@ The views are listed below.
    pma_rx_shift.sdc  scan shift mode constraints                 OpenSTA, with pma_rx.v at both corners
    ================  ==========================================  =============================================
 
-The views were last built from the final database of run R15 (make views
-FINAL_VARIANT=base), which is not signed off: its route has 290 router
-faults at the SRAM side edges and seven shorts between SRAM pin nets, and
-the ECO stage did not complete (run R16). Every read-back passed, in 7
-minutes on 4 threads. The clock arrivals that the hand-off SDCs hold, the
-early and late arrival at the reference register, are as follows.
-
-.. table:: Clock arrival at the port registers, run R15
-
-   ========  ======  ===============  ===============
-   Clock     Mode    ss, max RC (ns)  ff, min RC (ns)
-   ========  ======  ===============  ===============
-   clk_sym   func    2.662 to 2.942   1.038 to 1.147
-   clk_sym   shift   2.662 to 2.942   1.038 to 1.147
-   clk_ring  func    2.231 to 2.465   0.796 to 0.879
-   clk_ring  shift   2.231 to 2.465   0.796 to 0.879
-   ========  ======  ===============  ===============
+The views of release 1.0 were built by make views NUM_CORES=2 from the ECO
+stage's final database and GDS of run R25 (commit 9cab98a), and every
+read-back passed (make's exit status 0, every log in the work folder free of
+warnings and errors). No port is timed through an SRAM in either model.
+The clock arrivals that the hand-off SDCs hold, the early and late arrival
+at the reference register, are those of section 3.
 
 The SRAM has only a typical view (TT, 1.8 V, 25 C), which stands in at both
 corners. Every figure that rests on the SRAM's timing is therefore an
 estimate, and the SDCs derate the SRAM's cell delays by 10% early and late
 for this reason.
 
-6.1 Layout and Abstract
+8.1 Layout and Abstract
 -----------------------
 
 The GDS is the flow's own stream of the final layout, in which the SRAMs'
@@ -168,7 +297,7 @@ the same direction on its layers, each signal pin must reach the outline,
 no reserved track may be closed over the whole height and at least one must
 be open over it, and met4 must be closed midway between reserved tracks.
 
-6.2 Timing Models
+8.2 Timing Models
 -----------------
 
 Each model is written by write_timing_model in a session that loads one
@@ -199,7 +328,7 @@ The models leave out the following, which the chip must allow for:
 The read-back reads each model in OpenSTA and requires its pins to be
 exactly the ports of pma_rx.v.
 
-6.3 Netlists and Parasitics
+8.3 Netlists and Parasitics
 ---------------------------
 
 Both netlists are written by write_verilog from the final database. They
@@ -232,7 +361,7 @@ is left empty, so that the same database gives the same file. No nominal RC
 view is written. The read-back reads each SPEF with pma_rx.v and requires
 parasitics on every net that drives a load.
 
-6.4 Constraints
+8.4 Constraints
 ---------------
 
 The hand-off SDCs are the project's functional and shift constraints,
@@ -252,7 +381,7 @@ pma_rx_corner is set to slow or fast ahead of read_sdc. The read-back reads
 each SDC with pma_rx.v at each corner and allows no warning, so every name
 in it matches the netlist.
 
-7 Chip-Rule Script
+9 Chip-Rule Script
 ==================
 
 The chip-rule script, flow/chip_rules.py, applies the chip's rules (pma_rx
@@ -309,6 +438,28 @@ The script shapes the block's flow only. The keep-out beside each reserved
 track is placed by the floorplan script, the supply straps by the power grid
 script, and the final layout is judged by the project's checks. It writes
 nothing for the chip's own flow. The chip routes on the reserved tracks
-across the block as the abstract shows them open (section 6.1), places the
-met5 straps and via4 arrays of section 2, and applies the rules to its own
+across the block as the abstract shows them open (section 8.1), places the
+met5 straps and via4 arrays of section 6, and applies the rules to its own
 logic up to the block's pins.
+
+10 What Was Run
+===============
+
+Release 1.0 is the ECO stage's final database of run R25, built by
+`make signoff` from an empty build folder (runs/r25_closure_pass.rst). On
+it were run:
+
+* signoff run signoff/pma_rx.toml -D variant=eco --record: SIGNOFF FAIL,
+  27 checks passed, antenna and electrical failed (both in signoff/pending)
+* signoff run signoff/pma_rx.toml -D variant=eco --release: see the run's
+  record
+* make checks (inside make signoff): 0 misses in every check, from which
+  come the clock figures of section 3 and the scan figure of section 5
+* make views NUM_CORES=2: every view written and read back (section 8)
+* scripts/views/port_table.py: the port table of section 2
+
+Not run: a check of the views at a chip level (no chip top exists here),
+a timing check of the models against flat timing, a density check (signoff
+leaves density out), and any check inside the SRAMs, which signoff treats as
+black boxes. The SRAM timing is typical only, so every arc through an SRAM
+is an estimate.

@@ -312,19 +312,24 @@ takes every flop and clock gate at the area of its scan twin, the eight
 SRAMs, and the tap cells, which fill a fixed share (one site in every
 28 um of row) of the rows that the SRAMs leave.
 
-.. table:: Outline at 44% (run R06)
+.. table:: Outline at 44% as built (run R25, floorplan log)
 
    ==========================  ================
    Item                        Value
    ==========================  ================
-   Standard cells, scan twins  687,075 um2
+   Standard cells, scan twins  687,238 um2
    SRAMs (8)                   1,525,700 um2
-   Tap cells                   59,787 um2
-   Core                        2874.54 x 1795.20 um
-   Die                         2894.78 x 1821.72 um
+   Tap cells                   59,793 um2
+   Core                        2875.00 x 1795.20 um
+   Die                         2895.24 x 1821.72 um
    Core origin                 (10.12, 13.60) um
-   Starting utilization        44.04%
+   Starting utilization        44.03%
    ==========================  ================
+
+The outline has stood since the RTL froze (run R11); run R06's first
+outline was 0.46 um narrower. The project's clock-tree check reads the
+starting utilization as 44.04% from the same floorplan, and the final
+utilization (cells less fill and decap, SRAMs) as 45.98% at global route.
 
 The core origin sits five rows above the die edge, so that the signal pins
 along the top edge of the south SRAMs (y = 492.47 to 493.53 um) and the
@@ -446,14 +451,21 @@ so the met4 straps are the block's supply pins, and the chip's met5 straps
 feed the block where they cross them. Each SRAM's vccd1 and vssd1 stripes
 are joined to the straps that cross the macro.
 
+The chip's met5 straps are 3.2 um wide, VDD at y = 22.5 + 90 k um and VSS
+at 67.5 + 90 k um, so each met4 strap of a net is fed every 90 um along its
+length. On run R25's final database signoff read a static drop of 0.90% on
+VDD and on VSS against the 3% limit, with 5 mW counted for each SRAM.
+
 5.5 Scan
 --------
 
 Every flop and clock gate is swapped for its scan twin at the floorplan, and
 the chains are stitched after a first global placement, in the order of a
 Hilbert curve over the placed flops, into 12 chains that differ by at most
-one flop. The 327 clk_ring flops lead one chain, and a lockup latch
-(dlxtn) clocked by the last of them passes that chain to clk_sym. A
+one flop, 810 flops each. The 327 clk_ring flops form one block, spliced
+into one chain where it adds the least wire (chain 2, positions 150 to 476
+in R25), with a lockup latch (dlxtn) at each change of clock, so that chain
+holds 812 cells. A
 synchronizer's stages stay together, and a chain leaves only from the last
 stage. scan_in and scan_out are on the south edge.
 
@@ -585,82 +597,82 @@ from the mean clock arrival at the registers.
 ----------------
 
 clk_sym enters at the west edge in the middle of the logic band. The tree is
-built by the flow's own clock-tree script from the floorplan: it finds the
-SRAMs, takes the logic band between the two SRAM rows and centres the trunk
-on it. At the slow corner a clkbuf_16 costs about 1 ns per pF of load and
-0.2 ns of its own, and a clkinv_16 little more than half of that, so the
-trunk is built of clkinv_16 and only the leaves are buffers. Every path
-passes an even number of inverters.
+built by the flow's own clock-tree script (flow/clock_tree.tcl) from the
+placement: it finds the SRAMs, takes the logic band between the two SRAM
+rows and builds the following levels.
 
-The register trunk runs from an inverter beside the pin to the centre of
-the band, and from there to four spines and sixteen taps. Spines and taps
-split the registers into groups of equal count, each cut across the longer
-side of its group, and each inverter sits at the centroid of its group. The
-taps drive leaf buffers of at most 32 registers. A clock gate with the leaf
-below it takes about two trunk stages longer than a leaf buffer, so the
-gates have a trunk of their own: a second inverter beside the pin and four
-gate spines, each driving about 18 gates directly. Each gate (sdlclkp_4) is
-moved to the centroid of its registers and drives leaf buffers of at most
-32 of them, one for most gates. The gate is weak (about 4 ns per pF at the
-slow corner), so its leaf buffers stand beside it and carry the wire to
-registers placed far away, with one more leaf for each 600 um of the
-registers' half perimeter.
-The eight SRAM clock pins at the band edges are sinks of the leaves like the
-registers. The other eight lie about 450 um outside the band, and each is
-driven by its own buffer at the band edge, fed from the nearest tap.
+* A root clkinv_16 beside the port drives four clkbuf_16 spines along the
+  band. There is no centre stage, and each spine loads the 2.5 mm root net
+  with 7.5 fF.
+* Each spine drives four clkinv_16 taps. The sixteen taps are cut from the
+  cells that they drive by like estimated load (input pins and a Steiner
+  wire estimate), each cut across the longer side of its group, and each
+  tap stands at the centroid of its cells. Equal counts had left the taps
+  0.19 ns apart at ss on the global route (run R24).
+* A tap drives branch buffers (clkbuf_16), each over at most eight leaf
+  clusters within 400 um, and each leaf buffer (clkbuf_16) drives at most
+  20 registers within 150 um of half perimeter. The eight SRAM clock pins
+  at the band edges are leaf clusters of their own.
+* The registers behind a clock gate are cut into leaf clusters by location,
+  and the clusters into groups of at most two within 150 um. Each group
+  has a gate (sdlclkp_4) of its own at its centroid, the original for the
+  first group and a copy with the same enable and scan inputs for every
+  other, and the gate takes the place of a branch buffer below a tap. The
+  read-data registers of an echo table lie scattered over up to 2 mm, which
+  one weak gate could not reach.
+* The other eight SRAM clock pins lie about 450 um outside the band. Each is
+  driven by a pair of cells, one at the band edge below a tap and one beside
+  the macro in the channel, so that the long wire is a trunk net. The
+  router takes the north nets over the macro ends, 1,415 to 1,670 um against
+  462 to 518 um in the south (R23's global route, kept in
+  flow/sram_clock_routes.tsv with its generator), so a net longer than
+  1,000 um gets a clkinv_16 pair, whose delay grows less with the load, and
+  a shorter one a clkbuf_16 pair.
 
-The levels of the tree are as follows. Wire is the estimated length of
-each net that the level drives, and the delay is that of the level at the
-slow corner on placement parasitics (run R13).
+Every path passes an even number of inverters. The clock nets that reach
+no register clock pin, from the port net down to the nets that the branch
+buffers, gates and band-edge SRAM cells drive, are trunk nets and route on
+met3 and met4 with the default rule. A wider rule on
+the root net was not kept, because the trunk pass copies the trunk wires
+into the block and the copy can't carry a non-default rule.
 
-.. table:: clk_sym tree levels
+The tree of run R25 holds the following (4_1_cts.log): 4 spines and 16
+taps with estimated loads of 329 to 384 fF, 133 branch and 618 leaf
+buffers, the 72 gates in 151 groups (79 copies) with 252 leaf buffers
+below them, and the 8 far SRAM pins on clkinv_16 pairs in the north and
+clkbuf_16 pairs in the south. Below the root, every register clock pin
+passes a spine, a tap, a branch buffer or a gate, and a leaf buffer.
 
-   ===========  ===========  =====  =======================  ==========  ==========
-   Level        Cell         Count  Drives                   Wire (um)   Delay (ns)
-   ===========  ===========  =====  =======================  ==========  ==========
-   Port         (buf_4)      1      both roots               short       0.29
-   Root         clkinv_16    1      centre                   1,488       0.29
-   Centre       clkinv_16    1      4 spines                 1,322       0.79
-   Spine        clkinv_16    4      4 taps                   779         0.26
-   Tap          clkinv_16    16     15 leaf or SRAM buffers  848         0.66
-   Leaf         clkbuf_16    240    31 registers             253         0.48
-   SRAM buffer  clkbuf_16    8      1 SRAM clock pin         369         0.45
-   Gate root    clkinv_16    1      4 gate spines            2,453       0.53
-   Gate spine   clkinv_16    4      18 gates                 1,738       0.97
-   Gate         sdlclkp_4    72     1 to 4 leaf buffers      10          0.51
-   Gated leaf   clkbuf_16    86     22 registers             334         0.37
-   ===========  ===========  =====  =======================  ==========  ==========
+.. table:: clk_sym insertion delay and skew (run R25)
 
-The register path thus takes 2.76 ns and the gated path 2.66 ns on the
-average. The port net and the nets that the roots, spines, taps and gates
-drive (100 for clk_sym) are trunk nets and route on met3 and met4. A non-default
-rule of double width and spacing on the trunk nets overflowed global route
-in the logic band (run R06), so the trunks use the default rule.
+   =========================  ======  ===========  ===========  ==========
+   Parasitics                 Corner  Min (ns)     Max (ns)     Skew (ns)
+   =========================  ======  ===========  ===========  ==========
+   Global route               ss      2.729        3.273        0.544
+   Global route               ff      1.134        1.457        0.322
+   Extracted, final (ECO)     ss      2.587        3.168        0.581
+   Extracted, final (ECO)     ff      1.063        1.331        0.268
+   =========================  ======  ===========  ===========  ==========
 
-The measured tree of run R13 is as follows. The figures on placement
-parasitics come from the project's clock-tree check over 9,409 flops and
-the 16 SRAM clock pins, those on global-route parasitics from the same
-measure in the global route step.
+The figures come from the project's clock-tree check over 9,393 flops and
+the 16 SRAM clock pins. The caps of 3.5 ns and 0.6 ns hold with 0.33 ns and 0.02 ns to spare on the final extraction,
+but the tree misses the 3.0 ns and 0.4 ns that it is built for: the root
+and spines still take about 1.7 ns (run R24), which neither a wider rule on
+the root net (not routable through the trunk copy) nor the cut by load
+removed. The clock-pin slew at tt was 101.75 ps at worst on clk_sym and
+109.59 ps on clk_ring on global-route parasitics (scripts/clock_slew.tcl),
+and signoff's clocks check passed on the final database (run R25).
 
-.. table:: clk_sym insertion delay and skew (run R13)
+6.1.1 Trunk wires
+~~~~~~~~~~~~~~~~~
 
-   =======================  ======  ===========  ===========  ==========
-   Parasitics               Corner  Min (ns)     Max (ns)     Skew (ns)
-   =======================  ======  ===========  ===========  ==========
-   Placement, after tree    ss      2.590        3.215        0.626
-   Placement, after tree    ff      1.098        1.423        0.325
-   Global route             ss      2.784        3.497        0.713
-   Global route             ff      1.205        1.625        0.419
-   =======================  ======  ===========  ===========  ==========
-
-The skew misses its cap, by 0.026 ns on placement parasitics and by 0.113
-ns on global-route parasitics, and the latest sink reaches the insertion
-cap on global-route parasitics. On placement parasitics the latest sinks are
-the read-data registers of echo table 6, four of which the placer put 1 mm
-from the other 28, and the earliest are the echo-tail coefficients, whose
-compact gated branches are about 0.1 ns faster than a free leaf. On
-global-route parasitics the gated path grows by 0.33 ns and the register
-path by 0.17 ns, so the gate trunk must be balanced on routed wire.
+The router moves fixed clock wires in later route sessions (R23 lost five
+trunk nets in its first antenna round). The trunk pass therefore routes the
+trunk nets alone on met3 and met4, repairs their own antennas, makes every
+clock cell FIRM and saves the trunk wires (5_2_trunks.wires). Every later
+route session, the route step's antenna rounds and the ECO's route among
+them, restores the trunk wires from the pass before it routes and compares
+them after it, and the stage stops if a trunk still differs.
 
 6.2 clk_ring tree
 -----------------

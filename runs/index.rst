@@ -35,4 +35,5 @@ stage's corner, area is the flow's design area.
    R22    3a8fdb2    GDS, nets open           -0.27       -0.33       -0.02        0           0      2,351,452     r22
    R23    282e5b5    ECO, GDS, signoff        +0.125      0           +0.089       0           0      2,354,567     r23
    R24    839f807    global route, trial      -0.54       -18.38      +0.06        0           n/a    not read      r24
+   R25    9cab98a    ECO, GDS, signoff        +0.224      0           +0.070       0           0      2,373,956     r25
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

@@ -183,4 +183,75 @@ The picture of the final layout is r25_final_layout.png.
 Signoff and checks
 ==================
 
-Signoff was still running when this part of the record was written.
+`make signoff` ran signoff and then the project's checks on the ECO's
+database. Its own signoff run was killed by the kernel for lack of memory
+(make's status 137) while two more signoff runs of the same database ran
+beside it, a recorded one and a release one, started by hand to save time;
+the checks ran to their end. Before it had stopped it had failed
+antenna and electrical, with the same items as below, and passed 18 checks.
+
+signoff run signoff/pma_rx.toml -D variant=eco --record -j 4 read the ECO's
+database and GDS at commit 9d33f8b (9cab98a with the emptied pending list)
+and wrote runs/signoff.csv. Its verdict was SIGNOFF FAIL with 27 checks
+passed, antenna and electrical failed::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 2 nets break an antenna rule: net46 on met4 at
+           g_table[6].u_echo_table/u_sram/u_macro/wmask0[2] (ratio 2223.07, at most
+           400.00), net45 on met4 at g_table[6].u_echo_table/u_sram/u_macro/wmask0[1]
+           (ratio 2023.07, at most 400.00)
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 1 pins over; worst _558_/B 1.516 ns (at most 1.5)
+           fail slew/shift/ss_100C_1v60: 1 pins over; worst _558_/B 1.516 ns (at most 1.5)
+   PASS  clocks       13 of 13 items passed
+   PASS  drc          3 of 3 items passed       (density not checked)
+   PASS  ir           2 of 2 items passed       (0.90% on VDD and on VSS)
+   SIGNOFF FAIL pma_rx (not signed off): 27 passed; failed: antenna, electrical
+
+.. table:: R23 against R25 (signoff on the ECO's database, and make checks)
+
+   ===========================  ===========================================  ===========================================
+   Check                        R23 (commit 8d43c07)                         R25 (commit 9d33f8b)
+   ===========================  ===========================================  ===========================================
+   Verdict                      FAIL, 22 passed                              FAIL, 27 passed
+   clocks                       open: 393.65 ps at 2,268 of 9,722 pins       pass, 13 of 13
+   macros                       fail: 108 side pins differ from the LEF      pass, 7 of 7
+   lvs                          fail: 108 faults at the SRAM edge            pass, 10 of 10
+   drc                          fail: 8 m3.2 at the stub notches             pass, 3 of 3
+   grid                         fail: VDD and VSS cut off                    pass, 7 of 7
+   ir                           not read                                     pass, 0.90% on VDD and VSS
+   antenna                      fail: 5 nets on met3 at addr1[3], to 2,040   fail: 2 nets on met4 at wmask0, to 2,223
+   electrical                   pass                                         fail: 1 pin at 1.516 ns against 1.5 ns
+   Setup, hold (worst)          +0.125 ns, +0.089 ns                         +0.224 ns, +0.070 ns
+   Power                        160.33 mW                                    170.51 mW
+   Reserved tracks              4 misses                                     0 misses
+   Clock trunks                 138 misses                                   0 misses
+   Padding, floorplan           0 misses                                     0 misses
+   clk_sym at ss (project)      2.696 to 3.186 ns, skew 0.491 ns             2.587 to 3.168 ns, skew 0.581 ns
+   clk_sym at ff (project)      1.109 to 1.433 ns, skew 0.323 ns             1.063 to 1.331 ns, skew 0.268 ns
+   clk_ring at ss (project)     2.202 to 2.489 ns                            2.161 to 2.480 ns
+   Scan shift                   12 x 810, in order                           12 x 810, in order (826 shifts, 103 s)
+   Four-state reset             0 misses                                     0 misses
+   ===========================  ===========================================  ===========================================
+
+The R23 column is the README's as it stood before this run. Every figure
+that differs names its run in that table.
+
+Open
+====
+
+* The two antenna nets drive wmask0[1] and wmask0[2] of g_table[6] on
+  met4. OpenROAD's check_antennas, with the same 0.06 um2 gate area on
+  those pins in the flow's LEF and in the routing copy, found no violation
+  after the route step's rounds and after the ECO's one, and signoff finds
+  ratios over 2,000. Why the two checks differ on these nets was not read;
+  the route was on the copy, whose pins carry the stub as pin metal, which
+  may count as pin in one check and as wire in the other.
+* _558_/B is 16 ps over the slew limit on signoff's extraction; the ECO's
+  repair_design on its own extraction did not list it. No second ECO round
+  was run.
+* clk_sym's skew (0.581 ns) is within its cap by 19 ps, and the tree still
+  misses the 3.0 ns and 0.4 ns that it is built for.
+* The release run's own signoff was killed for lack of memory, as said
+  above; the recorded and the release runs were separate runs of the same
+  database.

@@ -11,43 +11,38 @@ its own. The block is built flat on sky130hd with eight
 sky130_sram_1kbyte_1rw1r_32x256_8 macros, for 75 MHz at ss, 1.60 V, 100 C
 with 5% OCV.
 
-![pma_rx after detailed route](runs/r23_detailed_route.png)
+![pma_rx release 1.0, final layout of run R25](runs/r25_final_layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit 9a8035f. The
-latest full pass of the frozen netlist (run R23) routed the whole block
-with no router fault, the SRAM rows on the met3 tracks and every SRAM side
-pin reached through a drawn via3 and met3 stub, then ran the ECO stage. Its
-recorded signoff run on the ECO's database (commit 8d43c07) ended in
-SIGNOFF FAIL with 22 checks passed, routing, slack, electrical and
-crossings among them for the first time, macros, grid, antenna, ir, drc and
-lvs failed and clocks open. Clock slew at typical (the tree of R13
-still stands), antennas left by the ECO on five SRAM address nets, supply
-nets that the ECO's database cuts off at the core's west edge, and an SRAM
-abstract that keeps the access stubs as pin metal are open, each with its
-figure in signoff/pending.
+**Release 1.0** is the ECO stage's final database of run R25, built from
+an empty build folder by `make signoff` at commit 9cab98a. It is **not
+signed off**: the recorded signoff run on it (signoff run signoff/pma_rx.toml -D variant=eco --record) ended in SIGNOFF FAIL with 27 checks passed and two failed: antenna (2 nets at SRAM wmask pins on met4) and electrical (1 pin 16 ps over the 1.5 ns slew limit). Both stand in signoff/pending. Every project check (`make checks`) reads 0 misses. The hand-off views were built from it and read
+back (doc/integration.rst, section 8), and its datasheet is
+doc/integration.rst. The RTL is frozen at commit 9a8035f.
 
 ## Targets
 
-The table gives each target against the latest measurement.
+The table gives each target against the release's measurement.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol clock at ss, global route | 13.333 ns, within 5% at global route | -0.07 ns, TNS -1.52 ns, hold +0.08 ns after the repair session, no overflow | R23 | 917ac9b |
-| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup +0.125 ns at ss in func (+11.63 ns in shift), hold +0.148 ns at ss and +0.089 ns at ff, 0 slew and capacitance misses (signoff, extracted) | R23 | 8d43c07 |
-| Detailed route | no router fault | 0 faults, and 0 after each antenna round and after the ECO's route (signoff routing passes on the ECO's database) | R23 | 282e5b5 |
+| Symbol clock at ss, global route | 13.333 ns, within 5% at global route | -0.12 ns, TNS -1.00 ns, hold +0.05 ns after the repair session, no overflow | R25 | 9cab98a |
+| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup +0.224 ns, hold +0.070 ns at worst over ss and ff in both modes (signoff slack, 42 of 42); 1 pin at 1.516 ns over the 1.5 ns slew limit at ss (signoff electrical) | R25 | 9cab98a |
+| Detailed route | no router fault | 0 faults after the route, each of its three antenna rounds and the ECO's route (signoff routing passes) | R25 | 9cab98a |
 | Throughput | 1 symbol a cycle, transmit and receive | 1.000 | bench, test=workload | 9a8035f |
 | Receive latency | 32 cycles at most | 26 | bench, test=workload | 9a8035f |
 | Size | about 38,000 cells, ceiling 76,000 | 87,902 mapped cells at freeze (Yosys's count, SRAMs aside), TAIL_TAPS = 48 | R11 | 9a8035f |
-| Starting utilization | 44% | 44.04% (46% final) | R23 | 282e5b5 |
+| Starting utilization | 44% | 44.03% (46% final) | R25 | 9cab98a |
 | Outline | 1.6:1, die at most 5,326,000 um2 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze | R11 | 7be79ac |
-| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | 2.696 to 3.186 ns, skew 0.491 ns at ss; 1.109 to 1.433 ns, 0.323 ns at ff (extracted, project check) | R23 | 8d43c07 |
-| Clock slew | 150 ps at tt | 393.65 ps, 2,268 of 9,722 clock pins over (signoff) | R23 | 8d43c07 |
-| Static IR drop | 3% per rail | not read: the ECO's supply nets are not in one piece (R15: 0.90% on VDD, 0.88% on VSS) | R23 | 8d43c07 |
-| Reserved met4 tracks | no block shape within 0.45 um | 4 misses, all met4 of one probec_p_8 that the repair took as a buffer | R23 | 8d43c07 |
-| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 138 misses, on the 5 trunk nets that the ECO routed again (R15: 1,163) | R23 | 8d43c07 |
-| Scan | 12 chains within one flop | 12 x 810 flops on the ECO's database, every chain shifts in order | R23 | 49b8c26 |
-| Padding | one site beside each listed cell | 0 misses on the ECO's database | R23 | 8d43c07 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two proved equivalent), 20 of 20 | R23 signoff | 8d43c07 |
+| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | clk_sym 2.587 to 3.168 ns, skew 0.581 ns at ss; 1.063 to 1.331 ns, 0.268 ns at ff; clk_ring 2.161 to 2.480 ns (extracted, project check) | R25 | 9cab98a |
+| Clock slew | 150 ps at tt | signoff clocks passes, 13 of 13 | R25 | 9cab98a |
+| Static IR drop | 3% per rail | 0.90% on VDD, 0.90% on VSS, 5 mW per SRAM (signoff ir) | R25 | 9cab98a |
+| Antenna | no net over the rule | 2 nets over on met4 at g_table[6] wmask0[1] and [2], ratio 2,023 and 2,223 against 400 (signoff) | R25 | 9cab98a |
+| DRC, LVS, macros | clean, kit's SRAM abstract | signoff drc (SRAM GDS merged; density not checked), lvs (10 of 10) and macros (7 of 7) pass | R25 | 9cab98a |
+| Reserved met4 tracks | no block shape within 0.45 um | 0 misses | R25 | 9cab98a |
+| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 0 misses, 336 trunks | R25 | 9cab98a |
+| Scan | 12 chains within one flop | 12 x 810 flops, 2 lockup latches, every chain shifts in order | R25 | 9cab98a |
+| Padding | one site beside each listed cell | 0 misses | R25 | 9cab98a |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two proved equivalent), signoff mutants passes | R25 signoff | 9cab98a |
 
 The block is about 2.3 times its planned size and over the 76,000 cells that
 the limits name as ceiling, with the tail at the shortest accepted length.
@@ -96,8 +91,8 @@ It runs three legs side by side and prints `N passed, N failed`:
   check of the final layout on its bad case (`make checks-bad`), and
   `signoff run --early` on the placed database
 
-On a clean clone with an empty HOME, at commit 42a26ee, CI passed all three
-legs in 731 s on the machine's 15 cores, the bad cases of every project
+On a clean clone with an empty HOME, at commit 9cab98a, CI passed all three
+legs in 1,100 s on the machine's 15 cores (niced, beside a flow run), the bad cases of every project
 check among them.
 
 ## Build
@@ -118,62 +113,53 @@ build/ is a work folder that the flow fills and that is never committed.
 
 ## Closed in the latest pass
 
-Each item below was closed in run R23 unless it names another run.
+Each item below was closed in run R25 (runs/r25_closure_pass.rst), on the
+ECO's database at commit 9cab98a.
 
-* Detailed route of the whole block with no router fault, at the SRAM side
-  pins too (R23, commit 282e5b5). Signoff's routing check passes on the
-  ECO's database (commit 8d43c07).
-* Every SRAM side pin centre on a met3 track, required by the floorplan
-  check (R17, R22).
-* Setup and hold at ss and ff in both modes, slew and capacitance at ss
-  (signoff slack and electrical, commit 8d43c07). The global route's repair
-  session (R21) and the ECO stage (R20) did it.
-* The ECO stage completes (R20, R23).
-* clk_sym insertion delay and skew within 3.5 ns and 0.6 ns at ss (project
-  clock-tree check, 0 misses).
-* The met3 spacing faults of R15 at the SRAM supply hookup and under the
-  south row's pins (R22).
-* The signoff run is recorded in runs/signoff.csv (commit 8d43c07).
+* Clock slew at typical: the new clk_sym tree (taps cut by load, far SRAM
+  drivers by route length) passes signoff's clocks check, where R23 had
+  393.65 ps at 2,268 pins.
+* The SRAM abstract: the route runs on a copy of the master that carries the
+  access as pin metal, and every SRAM goes back to the kit's master as the
+  last edit, so signoff's macros and lvs checks pass.
+* The supply cut of R23's ECO (a probec_p_8 from a repair without the kit's
+  dont-use list): signoff grid passes, and the ECO checks both nets before
+  it writes.
+* Clock trunks: every trunk is restored from the trunk pass before each
+  route and compared after it; the clock-trunk check reads 0 misses.
+* Reserved tracks: 0 misses, with the dont-use list set in every repair
+  session of the project's own.
+* The ECO's antennas of R23 at addr1[3] and the m3.2 stub notches: the ECO
+  repairs antennas and routes again, and the stub is drawn 0.32 um wide
+  (signoff drc passes).
+* Two faults of the new flow, found and fixed in this pass: a trunk on the
+  met3 track under an SRAM's pins (15 shorts) and trunk diodes against
+  padded clock gates (the ECO's placement check).
 
 ## Open items
 
-Every item below is open.
+Each item below is open, with its row in signoff/pending where signoff
+judges it.
 
-* Clock slew at typical is 393.65 ps at 2,268 of 9,722 clock pins against
-  signoff's 150 ps (R23), with the tree of R13, whose leaves drive up to 32
-  registers over long wires. Two trials of a new tree stand on their own
-  branches: R18 met the slew (105.7 ps) but missed the insertion and skew
-  caps, and R24 met the slew (104.7 ps) and both caps on global-route
-  parasitics (2.809 to 3.354 ns, skew 0.545 ns at ss). Neither has been
-  routed.
-* The ECO's database cuts its supply nets off from the cells at the core's
-  west edge (signoff's grid check: 2,000 pins and more, fillers and cells
-  at x = 10 to 16 um), so the IR drop was not read on it. The routed block
-  before the ECO has both nets in one piece (the flow's check_power_grid).
-  The cause is not found.
-* The ECO's repair buffers five SRAM address nets and routes them again
-  with no antenna repair, and signoff's antenna check finds them on met3
-  (ratio 2,040 against 400, R23).
-* The database's SRAM abstract keeps the drawn access stub as pin metal,
-  because odb can't take a box off a master's pin, and signoff's macros
-  and lvs checks find the 108 side pins differ from the LEF and its layout.
-* The drawn met3 stub, 0.30 um wide, meets its via's 0.32 um met3 pad with
-  a small step, and 8 of the 864 leave a 0.165 um notch that the DRC deck
-  flags (m3.2).
-* The detailed router dropped the fixed wires of five clock trunk nets in
-  its last iterations (R23). The ECO routed them on any layer, which the
-  clock-trunk check counts as 138 misses.
-* One probec_p_8 that the global-route repair took as a buffer has met4
-  within 0.45 um of reserved tracks (the reserved-track check, 4 misses).
+* Antenna: 2 nets at g_table[6] wmask0[1] and [2] break the met4 rule
+  (ratio 2,023 and 2,223 against 400) in signoff's check, which OpenROAD's
+  check_antennas passed with the same gate area; why the two differ was not
+  read (signoff/pending).
+* Slew: _558_/B at 1.516 ns against 1.5 ns at ss in both modes on signoff's
+  extraction; the ECO's own repair did not see it (signoff/pending).
+* clk_sym skew is 0.581 ns at ss against the 0.6 ns cap and the 0.4 ns the
+  tree is built for, so 19 ps are left.
+* The release run was a single `make signoff` from an empty folder, but its
+  own signoff run was stopped by the kernel for lack of memory while two more
+  signoff runs of the same database ran beside it; the verdict above is the
+  recorded run's (runs/r25_closure_pass.rst).
 * The block is about 2.3 times its planned size (runs R01, R02 and R11).
 * Mutants 14 and 25 (registers that lose their reset) survive in signoff's
   count. tb/lost_reset.sh proves both equivalent with ABC's dprove over the
   part of the design that reads them, and fails on two control cases.
-* The hand-off views and the integration notes are from R15's database,
-  and release 1.0 is not made.
 
 The project's own checks (`make checks`) stand beside signoff: the floorplan
 check, the reserved-track, clock-trunk and padding checks of the final
 layout, the clock-tree measure of insertion delay and skew, the scan shift
 simulation and the four-state reset simulation. Each is shown failing on its
-bad case in tests/cases.
+bad case in tests/cases. On R25's database every one reads 0 misses.
