@@ -451,8 +451,8 @@ it were run:
 
 * signoff run signoff/pma_rx.toml -D variant=eco --record: SIGNOFF FAIL,
   27 checks passed, antenna and electrical failed (both in signoff/pending)
-* signoff run signoff/pma_rx.toml -D variant=eco --release: see the run's
-  record
+* signoff run signoff/pma_rx.toml -D variant=eco --release: SIGNOFF FAIL,
+  28 checks passed, the same antenna and electrical items failed
 * make checks (inside make signoff): 0 misses in every check, from which
   come the clock figures of section 3 and the scan figure of section 5
 * make views NUM_CORES=2: every view written and read back (section 8)

@@ -208,6 +208,12 @@ passed, antenna and electrical failed::
    PASS  ir           2 of 2 items passed       (0.90% on VDD and on VSS)
    SIGNOFF FAIL pma_rx (not signed off): 27 passed; failed: antenna, electrical
 
+signoff run signoff/pma_rx.toml -D variant=eco --release -j 3 on the same
+database, beside the recorded run, applied the release bars and ended in
+SIGNOFF FAIL with 28 checks passed (its record check compared 17 figures
+and passed, where the recorded run wrote them) and the same two failed, antenna and electrical, with the same
+items. Release 1.0 therefore stands with these two open.
+
 .. table:: R23 against R25 (signoff on the ECO's database, and make checks)
 
    ===========================  ===========================================  ===========================================

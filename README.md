@@ -15,7 +15,7 @@ with 5% OCV.
 
 **Release 1.0** is the ECO stage's final database of run R25, built from
 an empty build folder by `make signoff` at commit 9cab98a. It is **not
-signed off**: the recorded signoff run on it (signoff run signoff/pma_rx.toml -D variant=eco --record) ended in SIGNOFF FAIL with 27 checks passed and two failed: antenna (2 nets at SRAM wmask pins on met4) and electrical (1 pin 16 ps over the 1.5 ns slew limit). Both stand in signoff/pending. Every project check (`make checks`) reads 0 misses. The hand-off views were built from it and read
+signed off**: the recorded signoff run on it (signoff run signoff/pma_rx.toml -D variant=eco --record) ended in SIGNOFF FAIL with 27 checks passed and two failed: antenna (2 nets at SRAM wmask pins on met4) and electrical (1 pin 16 ps over the 1.5 ns slew limit). Both stand in signoff/pending. The `--release` run on the same database failed on the same two items (28 passed). Every project check (`make checks`) reads 0 misses. The hand-off views were built from it and read
 back (doc/integration.rst, section 8), and its datasheet is
 doc/integration.rst. The RTL is frozen at commit 9a8035f.
 
