@@ -91,9 +91,10 @@ It runs three legs side by side and prints `N passed, N failed`:
   check of the final layout on its bad case (`make checks-bad`), and
   `signoff run --early` on the placed database
 
-On a clean clone with an empty HOME, at commit 9cab98a, CI passed all three
-legs in 1,100 s on the machine's 15 cores (niced, beside a flow run), the bad cases of every project
-check among them.
+On a clean clone with an empty HOME, at commit 98f1b76, CI passed all three
+legs in 992 s on the machine's 15 cores (beside a signoff run of R25), the
+bad cases of every project check among them. The commits after it change
+only documents.
 
 ## Build
 
