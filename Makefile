@@ -122,7 +122,8 @@ final: route
 ECO_FILES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.tsv 5_2_trunks.wires
 
 $(call RESULTS,eco)/6_final.odb: $(call RESULTS,base)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl \
-                                  $(ROOT)/flow/clock_trunk_hold.tcl
+                                  $(ROOT)/flow/clock_trunk_hold.tcl $(ROOT)/flow/sram_ties.tcl $(ROOT)/flow/sram_pin_access.tcl \
+                                  $(ROOT)/flow/eco_slew.tcl
 	rm -rf $(call VARIANT,eco)
 	mkdir -p $(call VARIANT,eco)
 	cp $(call RESULTS,base)/6_final.odb $(call RESULTS,eco)/6_0_eco_in.odb

@@ -57,8 +57,14 @@ reserved_blockages_lift
 global_route -start_incremental
 
 repair_design
+source $::env(PMA_RX_ROOT)/flow/eco_slew.tcl
+eco_slew::repair $::env(REPORTS_DIR)/6_0_eco_slew.rpt
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Tie cells that global placement took far from their SRAM pin go back to it
+source $::env(PMA_RX_ROOT)/flow/sram_ties.tcl
+sram_ties::move
 
 # Only new and resized cells are legalized, the rest stay where they are
 # Diodes stay free too. The antenna repair after detailed route places them
@@ -243,6 +249,16 @@ while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
   incr rounds
 }
 puts "eco: $rounds antenna rounds"
+
+# The rounds check the SRAM copy, whose via3 and stub are pin metal, and
+# there OpenROAD's check passed two nets that it fails on the kit's abstract
+# with the same wires (R25's tie nets at g_table[6] wmask0[1] and [2]). The
+# count on the kit's abstract is logged; diodes added on it were not counted
+# at the SRAM's met4 pin, so no round is run on it.
+sram_pin_access::swap_to_kit
+set kit_antennas [check_antennas]
+sram_pin_access::swap_to_access
+puts "eco: $kit_antennas nets break an antenna rule on the kit's SRAM abstract"
 clock_trunk::verify $block
 
 # ----------------------------------------------------------------------------
