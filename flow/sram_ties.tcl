@@ -17,9 +17,8 @@ namespace eval sram_ties {
   variable reach 20.0
 }
 
-# The nearest point to x y where a cell of the width fits on a row. The
-# legalizer left a tie cell placed beyond the end of the corner row of a
-# channel (DPL-0036), though others just beyond their rows' ends moved in.
+# The nearest point to x y where a cell of the width fits on a row, so that
+# the legalizer starts from a row and not from beside a channel's end
 proc sram_ties::on_row {x y width} {
   set best {}
   foreach row [[ord::get_db_block] getRows] {
