@@ -261,3 +261,27 @@ fix and the run that covers it.
                                                             from it and found the whole grid cut off. The
                                                             ECO now checks both nets before it writes.
    =====  ======================================  ========  ==============================================  ==========================================
+
+7 Findings after the Signoff of R25
+===================================
+
+R25's recorded signoff failed two items, and their causes were read on
+R25's databases (runs/r26_eco_round.rst). Both were faults of the flow,
+not of the design, and each is fixed in the ECO stage.
+
+.. table:: Findings after the signoff of R25
+
+   =====  ======================================  ========  ==============================================  ==========================================
+   No.    Failing case                            Severity  Fix                                             Covered by
+   =====  ======================================  ========  ==============================================  ==========================================
+   DR-21  Global placement spreads the 40 tie     Serious   The ECO moves each tie cell back beside its     signoff's antenna check on run R26's
+          cells of the SRAM inputs up to 394.5              pin (flow/sram_ties.tcl), and counts antenna    ECO database; the ECO's own count on the
+          um from their pins, and two tie nets              nets on the kit's abstract after its rounds.    kit's abstract
+          break the met4 antenna rule at                    The placement step itself still leaves the
+          g_table[6] wmask0. The flow's check,              cells where global placement put them.
+          on the SRAM copy, passed them.
+   DR-22  repair_design in the ECO judges nets    Moderate  Each standard-cell pin that the extracted       signoff's electrical check on run R26's
+          without their wires (EST-0027) and                timing still puts over its slew limit gets a    ECO database
+          left _558_/B at 1.516 ns, which the               buffer halfway along its net
+          session's own timing lists.                       (flow/eco_slew.tcl).
+   =====  ======================================  ========  ==============================================  ==========================================

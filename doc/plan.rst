@@ -519,8 +519,12 @@ not bind the legalizer, so the buffers of the read-side and write-side pins
 stay in the channels. An edge flush with the core has no rows beyond it, so
 the buffer of a pin there stands round the nearer corner of the macro,
 about 80 um away. It is a buf_8, because a buf_4 there reached 0.17 ns with
-placement parasitics. The tied inputs get no buffer. The pins of each macro
-and their buffers are listed below.
+placement parasitics. The tied inputs get no buffer. The floorplan puts
+each of their tie cells at its pin, but global placement spreads these
+cells, which have one load each, into the band (21.8 to 394.5 um from the
+pin in run R25), and the tie net then crosses the channel on met4. The ECO
+stage therefore puts each tie cell back beside its pin (section 5.7). The
+pins of each macro and their buffers are listed below.
 
 .. table:: SRAM signal inputs of one macro
 
@@ -582,7 +586,20 @@ gcell line, on one of its own pins, since the router otherwise finds the
 pin in a worker that holds none of its access points (DRT-1231, run R20).
 repair_design has no margins here. A net that it changes is judged by the
 wire-load model until it is routed, and margins of 20% only added buffers
-on long wires and misses at sign-off (run R20).
+on long wires and misses at sign-off (run R20). repair_design also judges
+the unchanged nets without their wires (EST-0027), so a pin that the
+extracted timing still puts over its slew limit afterwards gets a buffer
+halfway along its net, outside any macro (flow/eco_slew.tcl; one pin in
+run R26). The tie cells of the SRAM inputs that stand more than 20 um from
+their pins are moved back beside them before the legalization
+(flow/sram_ties.tcl, 40 cells in run R26).
+
+The antenna rounds of the route step and of the ECO check and repair on
+the SRAM copy, whose pin metal includes the drawn via3 and stub. There
+OpenROAD's check passed two tie nets of R25 that it fails on the kit's
+abstract with the same wires, since on the kit's abstract it counts no
+diode at the SRAM's met4 pin. After its rounds the ECO counts the antenna
+nets on the kit's abstract too and logs the figure (0 in run R26).
 
 6 Clocking
 ==========
