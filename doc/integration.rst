@@ -2,9 +2,11 @@
 pma_rx Integration Notes
 =============================
 
-These notes are the datasheet of pma_rx release 1.0 as a hard block. Every
+These notes are the datasheet of pma_rx release 1.1 as a hard block. Every
 measured figure comes from the released database, the ECO stage's final
-database of run R25 at commit 9cab98a, unless its row names another run.
+database of run R26 (the ECO of commit 8cd0185 on the routed block of run
+R25, commit 9cab98a), unless its row names another run. The release is
+signed off: signoff's recorded run on it gave SIGNOFF PASS.
 Section 10 says what was run for these figures and what was not.
 
 1 Block
@@ -43,7 +45,7 @@ captured no earlier than that long after, the block's mean clock arrival
 at its registers (section 3). The pma_rx Interface, section 2, gives each
 port's function.
 
-.. table:: Ports of the released database (run R25)
+.. table:: Ports of the released database (run R26)
 
    =====  ============  ======  ====  =====  ==================  ==================
    Edge   Port          Dir     Bits  Layer  Position (um)       Budget
@@ -86,34 +88,36 @@ on the released database by the project's clock-tree check with the ECO
 stage's extraction (6_final.spef; the SRAM clock pins are included for
 clk_sym).
 
-.. table:: Clock insertion delay and skew (run R25)
+.. table:: Clock insertion delay and skew (run R26)
 
    ========  =========  =======  ==================  =========  =================
    Clock     Period     Corner   Insertion (ns)      Skew (ns)  Cap
    ========  =========  =======  ==================  =========  =================
    clk_sym   13.333 ns  ss       2.587 to 3.168      0.581      3.5 ns, 0.6 ns
    clk_sym   13.333 ns  ff       1.063 to 1.331      0.268      -
-   clk_ring  40.0 ns    ss       2.161 to 2.480      0.319      3.5 ns, 0.6 ns
-   clk_ring  40.0 ns    ff       0.812 to 0.955      0.143      -
+   clk_ring  40.0 ns    ss       2.160 to 2.479      0.319      3.5 ns, 0.6 ns
+   clk_ring  40.0 ns    ff       0.811 to 0.954      0.143      -
    ========  =========  =======  ==================  =========  =================
 
 The port budgets count from the arrival at the register nearest the mean,
 which the hand-off SDCs hold as figures (section 8.4):
 
-.. table:: Arrival at the reference register (run R25)
+.. table:: Arrival at the reference register (run R26)
 
    ========  ======  ===============  ===============
    Clock     Mode    ss, max RC (ns)  ff, min RC (ns)
    ========  ======  ===============  ===============
-   clk_sym   func    2.681 to 2.963   1.019 to 1.126
-   clk_sym   shift   2.681 to 2.963   1.019 to 1.126
-   clk_ring  func    2.202 to 2.433   0.794 to 0.878
-   clk_ring  shift   2.202 to 2.433   0.794 to 0.878
+   clk_sym   func    2.680 to 2.963   1.019 to 1.126
+   clk_sym   shift   2.680 to 2.963   1.019 to 1.126
+   clk_ring  func    2.200 to 2.432   0.793 to 0.877
+   clk_ring  shift   2.200 to 2.432   0.793 to 0.877
    ========  ======  ===============  ===============
 
-The clock-pin slew at typical, which signoff caps at 150 ps, was met: signoff's clocks check passed all 13 items on the released
-database (run R25). On global-route parasitics the project's measure read
-101.75 ps at worst on clk_sym and 109.59 ps on clk_ring.
+The clock-pin slew at typical, which signoff caps at 150 ps, was met:
+signoff's clocks check passed all 13 items on the released database, with
+105.27 ps at worst over the 9,722 register clock pins (run R26). On
+global-route parasitics the project's measure read 101.75 ps at worst on
+clk_sym and 109.59 ps on clk_ring (run R25).
 
 4 Resets
 ========
@@ -182,17 +186,17 @@ signoff/power_sources.toml. The static IR drop of each rail must stay
 within 3% at the workload's power with 5 mW counted for each SRAM. Straps
 further apart than these raise the drop.
 
-.. table:: Static IR drop (signoff, run R25)
+.. table:: Static IR drop (signoff, run R26)
 
    =====  ===============  ===============
    Net    Worst drop       Limit
    =====  ===============  ===============
-   VDD    0.90%            3%
-   VSS    0.90%            3%
+   VDD    0.896%           3%
+   VSS    0.896%           3%
    =====  ===============  ===============
 
 Signoff fed VDD at 1,366 and VSS at 1,420 crossings with ideal supplies
-(static analysis, 5 mW counted for each SRAM), at a block power of 170.51 mW
+(static analysis, 5 mW counted for each SRAM), at a block power of 170.50 mW
 from the workload's activity.
 
 7 Keep-outs and Reserved Tracks
@@ -247,8 +251,8 @@ The views are listed below.
    pma_rx_shift.sdc  scan shift mode constraints                 OpenSTA, with pma_rx.v at both corners
    ================  ==========================================  =============================================
 
-The views of release 1.0 were built by make views NUM_CORES=2 from the ECO
-stage's final database and GDS of run R25 (commit 9cab98a), and every
+The views of release 1.1 were built by make views NUM_CORES=2 from the ECO
+stage's final database and GDS of run R26 (commit c927cb0), and every
 read-back passed (make's exit status 0, every log in the work folder free of
 warnings and errors). No port is timed through an SRAM in either model.
 The clock arrivals that the hand-off SDCs hold, the early and late arrival
@@ -445,18 +449,25 @@ logic up to the block's pins.
 10 What Was Run
 ===============
 
-Release 1.0 is the ECO stage's final database of run R25, built by
-`make signoff` from an empty build folder (runs/r25_closure_pass.rst). On
-it were run:
+Release 1.1 is the ECO stage's final database of run R26: the ECO of
+commit 8cd0185 on the routed block of run R25, which `make signoff` built
+from an empty build folder at commit 9cab98a (runs/r25_closure_pass.rst,
+runs/r26_eco_round.rst). On it were run:
 
-* signoff run signoff/pma_rx.toml -D variant=eco --record: SIGNOFF FAIL,
-  27 checks passed, antenna and electrical failed (both in signoff/pending)
-* signoff run signoff/pma_rx.toml -D variant=eco --release: SIGNOFF FAIL,
-  28 checks passed, the same antenna and electrical items failed
-* make checks (inside make signoff): 0 misses in every check, from which
-  come the clock figures of section 3 and the scan figure of section 5
-* make views NUM_CORES=2: every view written and read back (section 8)
-* scripts/views/port_table.py: the port table of section 2
+* signoff run signoff/pma_rx.toml -D variant=eco --record (commit c927cb0):
+  SIGNOFF PASS, 29 checks passed
+* signoff run signoff/pma_rx.toml -D variant=eco --release (commit c927cb0,
+  with R26's record in runs/signoff.csv as committed in a1ea6ce): SIGNOFF
+  PASS, 30 checks passed, the record check among them
+* make checks: 0 misses in every check, from which come the clock figures
+  of section 3 and the scan figure of section 5
+* make views NUM_CORES=2: every view written and read back (section 8);
+  each timing model is written in a session with only its own corner's
+  Liberty, so the fast model's clock-to-output is the fast corner's (1.236
+  ns for pcs_rx_valid at the smallest load, against 3.376 ns in the slow
+  model)
+* scripts/views/port_table.py: the port table of section 2, the same on
+  R25's and R26's databases
 
 Not run: a check of the views at a chip level (no chip top exists here),
 a timing check of the models against flat timing, a density check (signoff

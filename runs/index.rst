@@ -36,4 +36,5 @@ stage's corner, area is the flow's design area.
    R23    282e5b5    ECO, GDS, signoff        +0.125      0           +0.089       0           0      2,354,567     r23
    R24    839f807    global route, trial      -0.54       -18.38      +0.06        0           n/a    not read      r24
    R25    9cab98a    ECO, GDS, signoff        +0.224      0           +0.070       0           0      2,373,956     r25
+   R26    8cd0185    ECO on R25, signoff      +0.224      0           +0.070       0           0      2,373,985     r26
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

@@ -114,7 +114,56 @@ The picture of the final layout is r26_final_layout.png.
 Signoff and checks
 ==================
 
-SIGNOFF_RESULT
+signoff run signoff/pma_rx.toml -D variant=eco --record -j 4 read R26's ECO
+database and GDS at commit c927cb0 (8cd0185 with the pending rows of R25's
+two misses taken out) and wrote runs/signoff.csv. Its verdict was SIGNOFF
+PASS with 29 checks passed; frozen, rebuilt, levels, faults and record were
+not applicable (record: the figures were written, not compared)::
+
+   PASS  antenna      1 of 1 items passed       (0 nets break an antenna rule)
+   PASS  electrical   19 of 19 items passed     (slew at ss: 0 pins over, worst an SRAM
+                                                 addr1 pin at 0.843 ns of 1.5)
+   PASS  slack        42 of 42 items passed     (setup +0.2235 ns, hold +0.0697 ns)
+   PASS  clocks       13 of 13 items passed     (clock slew at tt 105.27 ps of 150)
+   PASS  routing      6 of 6 items passed       (0 opens, 0 shorts, 0 violations)
+   PASS  drc          3 of 3 items passed       (density not checked)
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed       (0.896% on VDD and on VSS)
+   PASS  power        4 of 4 items passed       (170.50 mW at tt on test=workload)
+   SIGNOFF PASS pma_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A first recorded run at commit 8cd0185 was stopped after its antenna and
+electrical checks had failed only with "nothing fails under the pending
+row ...: remove the row", 19 of 20 and 1 of 2 items passed, and every other
+check it had reached had passed. The rows were taken out (commit c927cb0)
+and the run was started again from the beginning.
+
+.. table:: R25 against R26 (signoff on the ECO's database, and make checks)
+
+   ===========================  ===========================================  ===========================================
+   Check                        R25 (commit 9d33f8b)                         R26 (commit c927cb0)
+   ===========================  ===========================================  ===========================================
+   Verdict                      FAIL, 27 passed                              PASS, 29 passed
+   antenna                      fail: 2 nets on met4 at wmask0, to 2,223     pass, 0 nets
+   electrical                   fail: 1 pin at 1.516 ns against 1.5 ns       pass, 19 of 19
+   Setup, hold (worst)          +0.224 ns, +0.070 ns                         +0.2235 ns, +0.0697 ns
+   Power                        170.51 mW                                    170.50 mW
+   IR drop, VDD and VSS         0.90%, 0.90%                                 0.896%, 0.896%
+   Wire length                  4,124,030 um                                 4,119,300 um
+   Clock trunks, reserved       0 misses, 0 misses                           0 misses, 0 misses
+   tracks, padding, floorplan
+   clk_sym at ss (project)      2.587 to 3.168 ns, skew 0.581 ns             2.587 to 3.168 ns, skew 0.581 ns
+   clk_sym at ff (project)      1.063 to 1.331 ns, skew 0.268 ns             1.063 to 1.331 ns, skew 0.268 ns
+   clk_ring at ss (project)     2.161 to 2.480 ns                            2.160 to 2.479 ns
+   Scan shift                   12 x 810, in order                           12 x 810, in order (826 shifts, 151 s)
+   Four-state reset             0 misses                                     0 misses
+   ===========================  ===========================================  ===========================================
+
+signoff run signoff/pma_rx.toml -D variant=eco --release -j 4 on the same
+database (commit c927cb0, with this record in runs/signoff.csv) gave::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pma_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 make checks on the same database read 0 misses in every check::
 

@@ -11,13 +11,25 @@ its own. The block is built flat on sky130hd with eight
 sky130_sram_1kbyte_1rw1r_32x256_8 macros, for 75 MHz at ss, 1.60 V, 100 C
 with 5% OCV.
 
-![pma_rx release 1.0, final layout of run R25](runs/r25_final_layout.png)
+![pma_rx release 1.1, final layout of run R26](runs/r26_final_layout.png)
 
-**Release 1.0** is the ECO stage's final database of run R25, built from
-an empty build folder by `make signoff` at commit 9cab98a. It is **not
-signed off**: the recorded signoff run on it (signoff run signoff/pma_rx.toml -D variant=eco --record) ended in SIGNOFF FAIL with 27 checks passed and two failed: antenna (2 nets at SRAM wmask pins on met4) and electrical (1 pin 16 ps over the 1.5 ns slew limit). Both stand in signoff/pending. The `--release` run on the same database failed on the same two items (28 passed). Every project check (`make checks`) reads 0 misses. The hand-off views were built from it and read
-back (doc/integration.rst, section 8), and its datasheet is
-doc/integration.rst. The RTL is frozen at commit 9a8035f.
+**Release 1.1** is the ECO stage's final database of run R26, and it is
+**signed off**: the recorded signoff run on it (signoff run
+signoff/pma_rx.toml -D variant=eco --record, commit c927cb0) ended in
+SIGNOFF PASS with 29 checks passed, and signoff/pending is empty. R26 ran
+the ECO stage of commit 8cd0185 on the routed block of R25, which
+`make signoff` built from an empty build folder at commit 9cab98a. Every
+project check (`make checks`) reads 0 misses on it. The hand-off views were
+built from it and read back, and its datasheet is doc/integration.rst.
+The release run, signoff run signoff/pma_rx.toml -D variant=eco --release
+on the same database, also gave SIGNOFF PASS, with 30 checks passed (its
+record check compared 17 figures with runs/signoff.csv). A `make signoff`
+from an empty build folder at commit 50c4de9 (run R27) rebuilt the routed
+block bit for bit (6_final.odb has R25's sha1) and is being compared with
+R26 (runs/r27_release_build.rst).
+Release 1.0, the ECO database of R25, was not signed off (antenna on two
+tie nets, one slew pin); R26 fixed both in the ECO stage
+(runs/r26_eco_round.rst). The RTL is frozen at commit 9a8035f.
 
 ## Targets
 
@@ -26,23 +38,23 @@ The table gives each target against the release's measurement.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Symbol clock at ss, global route | 13.333 ns, within 5% at global route | -0.12 ns, TNS -1.00 ns, hold +0.05 ns after the repair session, no overflow | R25 | 9cab98a |
-| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup +0.224 ns, hold +0.070 ns at worst over ss and ff in both modes (signoff slack, 42 of 42); 1 pin at 1.516 ns over the 1.5 ns slew limit at ss (signoff electrical) | R25 | 9cab98a |
-| Detailed route | no router fault | 0 faults after the route, each of its three antenna rounds and the ECO's route (signoff routing passes) | R25 | 9cab98a |
+| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup +0.2235 ns, hold +0.0697 ns at worst over ss and ff in both modes (signoff slack, 42 of 42); no pin over the slew, capacitance or fanout limits (signoff electrical, 19 of 19) | R26 | 8cd0185 |
+| Detailed route | no router fault | 0 faults after the route and each of its three antenna rounds (R25), and after the ECO's route and its two antenna rounds (R26); signoff routing passes | R26 | 8cd0185 |
 | Throughput | 1 symbol a cycle, transmit and receive | 1.000 | bench, test=workload | 9a8035f |
 | Receive latency | 32 cycles at most | 26 | bench, test=workload | 9a8035f |
 | Size | about 38,000 cells, ceiling 76,000 | 87,902 mapped cells at freeze (Yosys's count, SRAMs aside), TAIL_TAPS = 48 | R11 | 9a8035f |
-| Starting utilization | 44% | 44.03% (46% final) | R25 | 9cab98a |
+| Starting utilization | 44% | 44.03% (46% final) | R25, R26 | 9cab98a |
 | Outline | 1.6:1, die at most 5,326,000 um2 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze | R11 | 7be79ac |
-| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | clk_sym 2.587 to 3.168 ns, skew 0.581 ns at ss; 1.063 to 1.331 ns, 0.268 ns at ff; clk_ring 2.161 to 2.480 ns (extracted, project check) | R25 | 9cab98a |
-| Clock slew | 150 ps at tt | signoff clocks passes, 13 of 13 | R25 | 9cab98a |
-| Static IR drop | 3% per rail | 0.90% on VDD, 0.90% on VSS, 5 mW per SRAM (signoff ir) | R25 | 9cab98a |
-| Antenna | no net over the rule | 2 nets over on met4 at g_table[6] wmask0[1] and [2], ratio 2,023 and 2,223 against 400 (signoff) | R25 | 9cab98a |
-| DRC, LVS, macros | clean, kit's SRAM abstract | signoff drc (SRAM GDS merged; density not checked), lvs (10 of 10) and macros (7 of 7) pass | R25 | 9cab98a |
-| Reserved met4 tracks | no block shape within 0.45 um | 0 misses | R25 | 9cab98a |
-| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 0 misses, 336 trunks | R25 | 9cab98a |
-| Scan | 12 chains within one flop | 12 x 810 flops, 2 lockup latches, every chain shifts in order | R25 | 9cab98a |
-| Padding | one site beside each listed cell | 0 misses | R25 | 9cab98a |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two proved equivalent), signoff mutants passes | R25 signoff | 9cab98a |
+| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | clk_sym 2.587 to 3.168 ns, skew 0.581 ns at ss; 1.063 to 1.331 ns, 0.268 ns at ff; clk_ring 2.160 to 2.479 ns (extracted, project check) | R26 | 8cd0185 |
+| Clock slew | 150 ps at tt | 105.27 ps at worst over 9,722 register clock pins (signoff clocks, 13 of 13) | R26 | 8cd0185 |
+| Static IR drop | 3% per rail | 0.896% on VDD, 0.896% on VSS, 5 mW per SRAM (signoff ir) | R26 | 8cd0185 |
+| Antenna | no net over the rule | 0 nets (signoff antenna) | R26 | 8cd0185 |
+| DRC, LVS, macros | clean, kit's SRAM abstract | signoff drc (SRAM GDS merged; density not checked), lvs (10 of 10) and macros (7 of 7) pass | R26 | 8cd0185 |
+| Reserved met4 tracks | no block shape within 0.45 um | 0 misses | R26 | 8cd0185 |
+| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 0 misses, 336 trunks | R26 | 8cd0185 |
+| Scan | 12 chains within one flop | 12 x 810 flops, 2 lockup latches, every chain shifts in order | R26 | 8cd0185 |
+| Padding | one site beside each listed cell | 0 misses | R26 | 8cd0185 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two proved equivalent), signoff mutants passes | R26 signoff | c927cb0 |
 
 The block is about 2.3 times its planned size and over the 76,000 cells that
 the limits name as ceiling, with the tail at the shortest accepted length.
@@ -114,53 +126,44 @@ build/ is a work folder that the flow fills and that is never committed.
 
 ## Closed in the latest pass
 
-Each item below was closed in run R25 (runs/r25_closure_pass.rst), on the
-ECO's database at commit 9cab98a.
+Each item below was closed in run R26 (runs/r26_eco_round.rst), the ECO
+stage of commit 8cd0185 on R25's routed block.
 
-* Clock slew at typical: the new clk_sym tree (taps cut by load, far SRAM
-  drivers by route length) passes signoff's clocks check, where R23 had
-  393.65 ps at 2,268 pins.
-* The SRAM abstract: the route runs on a copy of the master that carries the
-  access as pin metal, and every SRAM goes back to the kit's master as the
-  last edit, so signoff's macros and lvs checks pass.
-* The supply cut of R23's ECO (a probec_p_8 from a repair without the kit's
-  dont-use list): signoff grid passes, and the ECO checks both nets before
-  it writes.
-* Clock trunks: every trunk is restored from the trunk pass before each
-  route and compared after it; the clock-trunk check reads 0 misses.
-* Reserved tracks: 0 misses, with the dont-use list set in every repair
-  session of the project's own.
-* The ECO's antennas of R23 at addr1[3] and the m3.2 stub notches: the ECO
-  repairs antennas and routes again, and the stub is drawn 0.32 um wide
-  (signoff drc passes).
-* Two faults of the new flow, found and fixed in this pass: a trunk on the
-  met3 track under an SRAM's pins (15 shorts) and trunk diodes against
-  padded clock gates (the ECO's placement check).
+* Antenna: the two failing nets of R25 were tie nets, 220 and 240 um long,
+  from tie cells that global placement had spread away from their SRAM
+  pins. The ECO moves the 40 tie cells of the SRAM inputs back beside their
+  pins (flow/sram_ties.tcl) and counts antenna nets on the kit's SRAM
+  abstract after its rounds, since the flow's own rounds, on the routing
+  copy of the SRAM, passed the same wires. signoff antenna passes.
+* Slew: repair_design in the ECO judges nets without their wires and left
+  _558_/B at 1.516 ns. Each pin that the extracted timing still puts over
+  its limit now gets a buffer halfway along its net (flow/eco_slew.tcl).
+  signoff electrical passes.
+
+R25 (runs/r25_closure_pass.rst) had already closed clock slew at typical,
+the SRAM abstract (macros, lvs), the supply cut of R23's ECO (grid, ir), the
+clock trunks, the reserved tracks, and drc.
 
 ## Open items
 
-Each item below is open, with its row in signoff/pending where signoff
-judges it.
+signoff/pending is empty. Each item below is open without a signoff miss.
 
-* Antenna: 2 nets at g_table[6] wmask0[1] and [2] break the met4 rule
-  (ratio 2,023 and 2,223 against 400) in signoff's check, which OpenROAD's
-  check_antennas passed with the same gate area; why the two differ was not
-  read (signoff/pending).
-* Slew: _558_/B at 1.516 ns against 1.5 ns at ss in both modes on signoff's
-  extraction; the ECO's own repair did not see it (signoff/pending).
+* Tie cells are moved in the ECO stage, not in placement, where global
+  placement spreads them (flow/sram_drivers.tcl skips tied pins). Moving
+  them there changes the placement and needs a full pass.
+* The route step's antenna rounds and the ECO's run on the SRAM routing
+  copy; a net that only the kit's abstract shows is logged by the ECO, not
+  repaired.
 * clk_sym skew is 0.581 ns at ss against the 0.6 ns cap and the 0.4 ns the
   tree is built for, so 19 ps are left.
-* The release run was a single `make signoff` from an empty folder, but its
-  own signoff run was stopped by the kernel for lack of memory while two more
-  signoff runs of the same database ran beside it; the verdict above is the
-  recorded run's (runs/r25_closure_pass.rst).
 * The block is about 2.3 times its planned size (runs R01, R02 and R11).
 * Mutants 14 and 25 (registers that lose their reset) survive in signoff's
   count. tb/lost_reset.sh proves both equivalent with ABC's dprove over the
   part of the design that reads them, and fails on two control cases.
+* signoff's drc leaves density out, and treats the SRAMs as black boxes.
 
 The project's own checks (`make checks`) stand beside signoff: the floorplan
 check, the reserved-track, clock-trunk and padding checks of the final
 layout, the clock-tree measure of insertion delay and skew, the scan shift
 simulation and the four-state reset simulation. Each is shown failing on its
-bad case in tests/cases. On R25's database every one reads 0 misses.
+bad case in tests/cases. On R26's database every one reads 0 misses.
