@@ -187,6 +187,10 @@ Open
 * The cause is fixed in the ECO, not where it arises: global placement
   still spreads the tie cells, and flow/sram_drivers.tcl still skips tied
   pins. Moving them there changes the placement, which needs a full pass.
+* flow/sram_ties.tcl writes again the edge rule of flow/sram_drivers.tcl
+  (which side of the macro, round the corner at the core's edge) with a
+  different flush test, since sram_drivers.tcl is an input of the
+  placement and was left unchanged.
 * The flow's antenna rounds check on the SRAM copy, and the kit's master
   is only counted after them. A net that only the kit's master shows is
   logged, not repaired.

@@ -23,10 +23,13 @@ project check (`make checks`) reads 0 misses on it. The hand-off views were
 built from it and read back, and its datasheet is doc/integration.rst.
 The release run, signoff run signoff/pma_rx.toml -D variant=eco --release
 on the same database, also gave SIGNOFF PASS, with 30 checks passed (its
-record check compared 17 figures with runs/signoff.csv). A `make signoff`
-from an empty build folder at commit 50c4de9 (run R27) rebuilt the routed
-block bit for bit (6_final.odb has R25's sha1) and is being compared with
-R26 (runs/r27_release_build.rst).
+record check compared 17 figures with runs/signoff.csv). The release
+build, `make signoff` from an empty build folder at commit 50c4de9 (run
+R27, runs/r27_release_build.rst), rebuilt R26's ECO database bit for bit
+(6_final.odb, .def and .v have the same sha1; the GDS differs only in its
+time stamps), its own signoff run gave SIGNOFF PASS with 30 checks passed,
+and its checks read 0 misses.
+
 Release 1.0, the ECO database of R25, was not signed off (antenna on two
 tie nets, one slew pin); R26 fixed both in the ECO stage
 (runs/r26_eco_round.rst). The RTL is frozen at commit 9a8035f.
@@ -103,10 +106,10 @@ It runs three legs side by side and prints `N passed, N failed`:
   check of the final layout on its bad case (`make checks-bad`), and
   `signoff run --early` on the placed database
 
-On a clean clone with an empty HOME, at commit 98f1b76, CI passed all three
-legs in 992 s on the machine's 15 cores (beside a signoff run of R25), the
-bad cases of every project check among them. The commits after it change
-only documents.
+On a clean clone with an empty HOME, at commit 8e3341c, CI passed all three
+legs in 713 s on the machine's 15 cores (beside R27's signoff run), the bad
+cases of every project check among them. The commits after it change only
+documents.
 
 ## Build
 
