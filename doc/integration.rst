@@ -468,6 +468,9 @@ runs/r26_eco_round.rst). On it were run:
   model)
 * scripts/views/port_table.py: the port table of section 2, the same on
   R25's and R26's databases
+* make signoff NUM_CORES=8 from an empty build folder at commit 50c4de9
+  (run R27): the same ECO database bit for bit, SIGNOFF PASS with 30
+  checks passed, and 0 misses in every project check
 
 Not run: a check of the views at a chip level (no chip top exists here),
 a timing check of the models against flat timing, a density check (signoff
