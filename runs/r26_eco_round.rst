@@ -191,6 +191,14 @@ Open
   (which side of the macro, round the corner at the core's edge) with a
   different flush test, since sram_drivers.tcl is an input of the
   placement and was left unchanged.
+* flow/eco_slew.tcl reads the violators from the text of OpenSTA's slew
+  report. A report line that ends in "(VIOLATED)" but does not match its
+  pattern is passed over without an error, so a change in the report's
+  layout would leave a miss unbuffered; signoff's electrical check would
+  still show it. The right depth is to give repair_design the extracted
+  parasitics, which was not found how to do in the ECO session.
+* The header of flow/sram_ties.tcl says "up to 390 um"; the measured
+  farthest tie cell was 394.5 um from its pin.
 * The flow's antenna rounds check on the SRAM copy, and the kit's master
   is only counted after them. A net that only the kit's master shows is
   logged, not repaired.

@@ -41,7 +41,8 @@ inside it was not read. The two GDS files have the same length, and all
 BGNSTR records, which the writer stamps with the time of the run (read by
 walking the records of both files). The released
 database of R26 and R27's are therefore the same database, and signoff's
-verdicts on R26 stand for R27's.
+verdicts on R26 stand for R27's, and R26's layout picture
+(r26_final_layout.png) is R27's too; no picture of its own was made.
 
 Signoff and checks
 ==================

@@ -163,6 +163,8 @@ signoff/pending is empty. Each item below is open without a signoff miss.
 * Mutants 14 and 25 (registers that lose their reset) survive in signoff's
   count. tb/lost_reset.sh proves both equivalent with ABC's dprove over the
   part of the design that reads them, and fails on two control cases.
+* The ECO's slew step reads its violators from the text of the timing
+  report and passes over a line it can't parse (runs/r26_eco_round.rst).
 * signoff's drc leaves density out, and treats the SRAMs as black boxes.
 
 The project's own checks (`make checks`) stand beside signoff: the floorplan
