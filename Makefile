@@ -300,3 +300,4 @@ checks-bad:
 # ----------------------------------------------------------------------------
 
 -include $(ROOT)/flow/views.mk
+include $(ROOT)/flow/release12.mk
