@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          OPENSTA_EXE=$(shell command -v sta) \
          KLAYOUT_CMD=$(shell command -v klayout)
 
-.PHONY: synth floorplan place cts grt-step route final eco signoff checks ci-flow floorplan-check-bad checks-bad sram-views sram-trial views clean-flow
+.PHONY: synth floorplan place cts grt-step route final eco signoff checks ci-flow floorplan-check-bad checks-bad eco-slew-bad sram-views sram-trial views clean-flow
 
 # ----------------------------------------------------------------------------
 # Chip rules and SRAM views
@@ -250,6 +250,7 @@ ci-flow: sram-views
 	$(FLOORPLAN_CHECK) $(CI_PLACED)
 	$(MAKE) --no-print-directory floorplan-check-bad
 	$(MAKE) --no-print-directory checks-bad
+	$(MAKE) --no-print-directory eco-slew-bad
 	signoff run signoff/pma_rx.toml --early $(CI_PLACED) --out $(ROOT)/build/signoff/early
 
 # The floorplan check must fail on a floorplan with one fault of each kind,
@@ -294,6 +295,13 @@ checks-bad:
 	    openroad -exit $(ROOT)/scripts/check_clock_tree.tcl > $(CI_LOGS)/clock_tree_bad.log 2>&1
 	grep -q '^check_clock_tree: 2 misses' $(CI_LOGS)/clock_tree_bad.log
 	echo "checks-bad: every check failed on its bad case"
+
+# The ECO's slew step must stop on a report line that names a violation in
+# a form that it does not read, here a pin name wrapped onto its own line
+eco-slew-bad:
+	mkdir -p $(CI_LOGS)
+	PMA_RX_ROOT=$(ROOT) openroad -no_init -exit $(CASES)/eco_slew_bad/check_parse.tcl > $(CI_LOGS)/eco_slew_bad.log 2>&1
+	grep 'eco_slew_bad: the wrapped line stopped the parser' $(CI_LOGS)/eco_slew_bad.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views

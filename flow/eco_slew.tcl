@@ -21,21 +21,36 @@ namespace eval eco_slew {
 proc eco_slew::violators {report} {
   report_check_types -max_slew -violators -digits 4 > $report
   set pins {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
-      set pin [get_pins -quiet $name]
-      if {$pin eq {}} {
-        error "eco_slew: pin $name of the slew report not found"
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL" && [string match sky130_fd_sc_hd__* [[[$iterm getInst] getMaster] getName]]} {
-        lappend pins [list $name $limit $slew]
-      }
+  foreach violation [parse $report] {
+    set name [lindex $violation 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      error "eco_slew: pin $name of the slew report not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [string match sky130_fd_sc_hd__* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $violation
     }
   }
-  close $file
   return $pins
+}
+
+# Name, limit and slew of each violation in the report. A miss that the
+# pattern does not read would go unrepaired, so a line that names a
+# violation in any other form stops the stage.
+proc eco_slew::parse {report} {
+  set violations {}
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
+      lappend violations [list $name $limit $slew]
+    } elseif {[string first VIOLATED $line] >= 0} {
+      error "eco_slew: line of $report not read: $line"
+    }
+  }
+  return $violations
 }
 
 # A point halfway between the net's driver and the pin, moved out of any
