@@ -1,0 +1,39 @@
+# ============================================================================
+# pma_rx_r12.toml    Sign-off configuration of the release 1.2 ECO
+# ============================================================================
+
+include = ["signoff/pma_rx.limits.toml", "signoff/power_sources.toml", "signoff/pma_rx_common.toml"]
+name    = "pma_rx-r12"
+design  = "eco/design.json"
+patience = 4
+
+# The patched RTL's synthesized netlist, and the ECO stage's database
+[files]
+synth = "build/pma_rx/flow/results/sky130hd/pma_rx/r12/1_2_yosys.v"
+odb   = "build/pma_rx/flow/results/sky130hd/pma_rx/r12eco/6_final.odb"
+gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/r12eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Start of the change
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/pma_rx/flow/results/sky130hd/pma_rx/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "release 1.2 is a functional ECO on release 1.1's final database"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Release 1.2 tests
+# ----------------------------------------------------------------------------
+
+# The main bench holds its limit of 12 runs, so the change's tests run as a
+# second bench of the same top
+[[extra_bench]]
+top      = "pma_rx_tb"
+files    = ["build/r12/src/tb/pma_rx_line_pkg.sv", "build/r12/src/tb/pma_rx_tb.sv"]
+plusargs = ["+test=crossing_hold", "+test=quality", "+test=quality_limits", "+test=quality_reset"]
