@@ -285,3 +285,47 @@ not of the design, and each is fixed in the ECO stage.
           left _558_/B at 1.516 ns, which the               buffer halfway along its net
           session's own timing lists.                       (flow/eco_slew.tcl).
    =====  ======================================  ========  ==============================================  ==========================================
+
+8 Review of the Link Quality ECO (Release 1.2)
+==============================================
+
+The plan for release 1.2 (pma_rx Specification, section 8) was reviewed
+from the requirements, the plan and release 1.1's RTL and records, with
+cases worked through ordinary operation, resets and the clock and scan
+budgets. The flop estimate was corrected from about 110 to about 145, since
+it had left out the square register.
+
+.. table:: Findings on the link quality ECO
+
+   =====  ======================================  ========  ==============================================  ==========================================
+   No.    Failing case                            Severity  Fix                                             Covered by
+   =====  ======================================  ========  ==============================================  ==========================================
+   E-1    e = -2048 gives e/4 = -512, whose       Serious   e/4 is clipped to -511 to +511, so the worst    test=quality_limits (a window of errors at
+          square needs ten bits. A 9 x 9                    window sum, 65,536 x 511^2, stays below 2^34.   or below -2048 reads mse 65,535 and SQI
+          square keeps the low nine, 0, so an                                                               0), the model's tests at both clip limits
+          overloaded receiver reads mse 0 and
+          SQI 7. A ten-bit square wraps the
+          34-bit sum to 0 instead.
+   E-2    A silent far end gives level-0          Serious   The window also counts nonzero tentative        test=quality_limits (silent far end reads
+          decisions with small errors (mse                  levels, and valid needs a quarter of them.      valid 0, data reads valid 1); the
+          100 at 40 LSB rms), which reads as                The link monitor reads QUALITY with the PCS's   model's tests at the count threshold
+          SQI 7 and valid.                                  link status (integration notes).
+   E-3    A symbol reset clears request and       Serious   Each transfer register's clock gate is          test=crossing_hold, which fails on
+          acknowledge_sync, so the snapshot                 enabled only while its handshake is idle and    release 1.1's RTL (runs/r28_...); signoff
+          gate opens and reloads the word 8.3               its own domain is out of reset, so the word     crossings on the widened snapshot
+          ns before the ring side loads it at               stays still through a reset of the sending
+          80 ns. The ring reset does the same               domain.
+          to the configuration word. Present
+          in release 1.1.
+   E-4    During a 1 ms symbol reset no           Serious   QUALITY.valid reads as valid and                test=quality_reset (reads during a long
+          snapshot crosses, so QUALITY shows                STATUS.sym_ready.                               symbol reset and in the first cycle after
+          the last window as valid from a                                                                   each reset)
+          slice that is not receiving.
+   E-5    A clock gate for the quality            Serious   The quality register loads through a data       the project's clock-tree check at ss and
+          register misses the 150 ps pin                    enable. New flops hang on existing leaves of    ff and signoff's clocks check on the ECO
+          slew driving 20 flops, or adds 0.60               their own tree, chosen from the released        database
+          to 0.66 ns of insertion on a leaf                 arrivals. The netlist change also copies the
+          (skew 0.83 ns, or 3.7 ns of                       cones of clock gate enables.
+          insertion). Its enable would end at
+          a GATE pin, not a register.
+   =====  ======================================  ========  ==============================================  ==========================================

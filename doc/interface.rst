@@ -9,8 +9,9 @@ delivers each symbol, detects the far-end symbols and returns them to the
 PCS, and drives the sampling phase of the AFE. Configuration and status are
 reached over a serial register ring on a clock of its own.
 
-This document gives what is seen at the ports and registers. The arithmetic
-behind it is in the pma_rx Specification, section 3.
+This document gives what is seen at the ports and registers of release 1.2.
+Section 8 lists what changed from release 1.1. The arithmetic behind it is
+in the pma_rx Specification, section 3.
 
 1 Conventions
 =============
@@ -162,7 +163,7 @@ sends continuously (section 5.4). Reset values are those after rst_ring_n.
    =======  ===========  ====  ============  ===================================================
    Addr     Name         Type  Reset         Fields
    =======  ===========  ====  ============  ===================================================
-   0x000    ID           ro    0x50520100+T  [31:16] 0x5052, [15:8] version 1, [7:0] T = TAIL_TAPS
+   0x000    ID           ro    0x50520200+T  [31:16] 0x5052, [15:8] version 2, [7:0] T = TAIL_TAPS
    0x001    CTRL         rw    0x0000000F    [0] ffe_adapt, [1] table_adapt, [2] tail_adapt,
                                              [3] timing_en, [7:4] echo_delay (0 to 15 symbols)
    0x002    STEP         rw    see 5.3       [3:0] mu_ffe, [7:4] mu_table, [11:8] mu_tail,
@@ -173,6 +174,7 @@ sends continuously (section 5.4). Reset values are those after rst_ring_n.
    0x012    LOOP         ro    0x00000000    [15:0] timing loop integrator bits 23:8
    0x013    ACTIVE       ro    0x00000000    CTRL as adopted in the symbol domain
    0x014    ACTIVE_STEP  ro    0x00000000    STEP as in force in the symbol domain
+   0x015    QUALITY      ro    0x00000000    [15:0] mse, [18:16] sqi, [31] valid (section 5.6)
    0x020    COEF_STATUS  ro    0x00000000    [0] pending, [1] read_valid
    0x021    COEF_DATA    ro    0x00000000    data of the last completed coefficient read
    =======  ===========  ====  ============  ===================================================
@@ -211,10 +213,12 @@ The configuration word (CTRL, STEP and DETECT) crosses into the symbol
 domain continuously. Whenever its handshake is idle, the ring domain copies
 the three registers into a transfer register and raises a request. The
 symbol domain adopts the whole word at one edge and acknowledges it. The
-transfer register is loaded only while the handshake is idle and is cleared
-by no reset, so a reset of either domain never changes a word while the
-other side samples it. A reset clears only the request and the
-acknowledge. A write to CTRL, STEP or DETECT is in force in the symbol
+transfer register is cleared by no reset, and it is loaded only while the
+handshake is idle and the ring domain is out of reset. A reset clears the
+request and the acknowledge, which makes the handshake idle, so the second
+condition keeps the word still through a ring reset while the symbol side
+may be adopting it. The symbol side adopts either the whole word held when
+the request was raised or nothing. A write to CTRL, STEP or DETECT is in force in the symbol
 domain within 12 clk_ring cycles.
 
 The symbol domain holds the reset values of CTRL, STEP and DETECT while it
@@ -226,9 +230,12 @@ case when rst_ring_n was released at least 20 clk_ring cycles before
 rst_sym_n, the word is adopted at edge r+2 and the hold is lifted from cycle
 r+2. Until then the reset values are in force.
 
-Status crosses the other way by the same scheme. The snapshot is taken at
-the edge at which the symbol domain loads its transfer register, and it is
-new in the status registers within 12 clk_ring cycles.
+Status crosses the other way by the same scheme, with the snapshot loaded
+only while its handshake is idle and the symbol domain is out of reset. The
+snapshot is taken at the edge at which the symbol domain loads its transfer
+register, and it is new in the status registers within 12 clk_ring cycles.
+While rst_sym_n is low the status registers show only a snapshot that the
+symbol domain took before the reset.
 
 5.5 Coefficient access
 ----------------------
@@ -263,6 +270,33 @@ and a new access in that time is refused with BUSY.
 A table access takes port 0 of that table's SRAM for one cycle in place of
 that cycle's write-back (section 3.5 of the specification). A write to a tap
 replaces the LMS update of that tap in the same cycle.
+
+5.6 Link quality
+----------------
+
+QUALITY gives the mean square of the detector's error over a window of
+65,536 symbols (0.87 ms), a signal quality index, and whether the window
+carried enough data to be judged. The arithmetic is in the pma_rx
+Specification, section 3.9.
+
+.. table:: QUALITY fields
+
+   ======  =====  ============================================================================
+   Field   Bits   Meaning
+   ======  =====  ============================================================================
+   mse     15:0   mean of (e/4)^2 over the window, e/4 clipped to ±511, saturated at 65,535,
+                  in units of A^2 / 65,536 (A = 1024, the level step)
+   sqi     18:16  7 for mse below 256, one less for each doubling, 0 from 16,384
+   valid   31     the window had at least 16,384 nonzero tentative levels, and STATUS.sym_ready
+   ======  =====  ============================================================================
+
+The first window starts at the first edge r at which the symbol domain runs
+and holds the error register's values from cycle r on, so it includes the
+convergence after a reset. The symbol domain loads the quality of window k
+at edge r + 65,536(k + 1) + 2. It joins the status snapshot, so QUALITY
+shows it within 12 clk_ring cycles, and one snapshot never mixes two
+windows. A silent far end reads valid 0. QUALITY is a figure of the slice
+alone: the link monitor reads it together with the PCS's link status.
 
 6 Resets
 ========
@@ -307,6 +341,11 @@ A reset of the symbol domain alone:
   and is in force before the sweep ends. The status registers keep their last
   snapshot until new ones arrive, and STATUS.sym_ready reads 0 within 12
   clk_ring cycles,
+- clears the quality window and the quality register. QUALITY.valid reads 0
+  as soon as STATUS.sym_ready reads 0, while mse and sqi keep the last
+  snapshot's values. The first snapshot after the reset carries mse 0, sqi 0
+  and valid 0, and QUALITY reads so until the first window after the reset
+  has ended,
 - leaves a pending coefficient access pending. It is carried out after the
   reset has ended, after the sweep for a table entry.
 
@@ -318,7 +357,11 @@ A reset of the ring domain alone:
   which adopts them within 12 clk_ring cycles of the release,
 - leaves the symbol domain running. An access that the symbol domain had
   already adopted is carried out, but the ring domain does not report it.
-  The master must repeat an access that was under way.
+  The master must repeat an access that was under way,
+- leaves the quality window running. QUALITY reads 0 during the reset and
+  until the first snapshot after the release, within 12 clk_ring cycles,
+  and then the symbol domain's last window, valid only once sym_ready is 1
+  again.
 
 7 Where Requests Meet
 =====================
@@ -359,3 +402,12 @@ resource or edge is given below.
                                                         tr_offset gives a static offset of the phase
                                                         code and of taps 4 and 6, not a drift.
    ====  =============================================  ================================================
+
+8 Changes in Release 1.2
+========================
+
+Release 1.2 adds QUALITY (section 5.6), sets the ID version to 2, and loads
+each crossing's transfer register only while its own domain is out of reset
+(section 5.4). In release 1.1 a reset of the sending domain could change a
+word while the other side loaded it. Nothing else seen at the ports or
+registers changes.

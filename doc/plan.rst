@@ -15,7 +15,8 @@ at 75 MHz at ss, 1.60 V, 100 C with 5% OCV.
 The ports, registers, resets and the outcome of meeting requests are given
 in the pma_rx Interface. This document gives the
 function of each unit with its arithmetic, the pipeline, and the floorplan
-and clocking.
+and clocking, for release 1.2. Section 8 lists what changed from release
+1.1 and how the change was made.
 
 1.1 Units
 ---------
@@ -35,6 +36,7 @@ The units are listed below in the order of the data flow.
    combiner          subtract point, error distribution
    detector          two-stage shared ACS for both interleaves, survivors, postcoder
    timing_recovery   decision-directed phase detector, second-order loop, phase code
+   link_quality      error power and level count over a window, mse and SQI (release 1.2)
    register_ring     frame, registers, configuration, status and coefficient crossings
    ================  ===================================================================
 
@@ -272,9 +274,56 @@ the phase. afe_phase is phase bits
 -----------------
 
 The frame, registers and crossings are given in the pma_rx Interface,
-section 5. Crossing words sit in transfer registers that no reset clears and
-that are loaded only while their handshake is idle. Requests and
-acknowledges follow a four-phase handshake through sync_2ff synchronizers.
+section 5. Crossing words sit in transfer registers that no reset clears.
+From release 1.2 a transfer register is loaded only while its handshake is
+idle and its own domain is out of reset. In release 1.1 a reset of the
+sending domain cleared the handshake, so the register was reloaded with
+reset values while the receiving side could still be loading the previous
+word. Requests and acknowledges follow a four-phase handshake through
+sync_2ff synchronizers.
+
+3.9 Link quality
+----------------
+
+Release 1.2 measures the power of the detector's error over a fixed window
+(pma_rx Interface, section 5.6). Let e_c be the value that the detector's
+error register holds in cycle c and l_c the tentative level held in the
+same cycle (section 3.6). Each cycle gives::
+
+   e4[c] = clip(floor(e_c / 4), -511, +511)
+   q[c]  = e4[c]^2
+
+where floor(e_c / 4) is an arithmetic right shift by two. Every error at or
+below -2048, the saturated -32,768 included, gives -511, and every error at
+or above 2044 gives +511. The clip keeps the square in 18 bits.
+
+Window k holds the cycles r + 65,536k to r + 65,536k + 65,535, where r is
+the first edge at which the symbol domain runs (pma_rx Interface, section
+6). The cycles at the start of window 0, in which the error register holds
+its reset value or the results of the filling pipeline, count like any
+other. Over window k::
+
+   S[k]   = sum of q[c]                          (34 bits, at most 17,112,825,856)
+   N[k]   = number of cycles with l_c != 0
+   mse[k] = min(floor(S[k] / 65,536), 65,535)
+   sqi[k] = 7 - (position of the leading one of mse[k] above bit 7), 0 from 16,384
+   valid  = N[k] >= 16,384
+
+so SQI is 7 below 256, 6 from 256 to 511, and one less for each doubling up
+to 0 at 16,384 and above. mse is in units of A^2 / 65,536, that is 16
+LSB^2 of the error, so mse 256 is A^2/mse of 24 dB and each SQI step is 3
+dB. N counts without wrapping, so a window of nonzero levels only is valid.
+Random data gives about two thirds nonzero levels, and a silent far end
+none, whose small errors would otherwise read as a clean link.
+
+The square is registered at edge c + 1 and added into the window sum at
+edge c + 2. The quality register, {valid, sqi, mse}, loads the values of
+window k at edge r + 65,536(k + 1) + 2 through a data enable and holds them
+until the next window's load. It has no clock gate, because the released
+clock tree is held (section 8.3). e_c is taken from the detector's output
+register, so the function adds no path to the add-compare-select loop or to
+the subtract point. A reset of the symbol domain clears the window
+position, the sum, the count, the pipeline and the quality register.
 
 4 Pipeline
 ==========
@@ -298,6 +347,8 @@ sample. The two limits are the architecture's.
    Table write-back                             12
    Final decision of sample t-14                7
    Output register                              24      32
+   Square of the error (release 1.2)            8
+   Window sum (release 1.2)                     9
    ===========================================  ======  ======
 
 The stage counts are localparams in pma_rx_pkg, and the RTL checks both
@@ -710,3 +761,78 @@ the planned size and within the size bar of 114,000. The stock full-adder
 mapping gives 51,992 logic cells but misses the period by 9.1 ns after
 placement. The excess over the plan is the arithmetic of the tail, FFE and
 table updates at one symbol per cycle.
+
+8 Release 1.2
+=============
+
+Release 1.2 adds the link quality register and holds both crossings'
+transfer registers through a reset of the sending domain. It is made as a
+functional ECO on the signed-off database of release 1.1, whose RTL, model,
+testbench and flow scripts stay as they are, so that make still rebuilds
+release 1.1 exactly.
+
+8.1 Changes
+-----------
+
+The changes seen at the ports and registers are listed below. No port,
+pin, clock or mode changes.
+
+.. table:: Changes in release 1.2
+
+   ===================================  ==========================================================
+   Item                                 Change
+   ===================================  ==========================================================
+   QUALITY (0x015)                      new read-only register: mse, SQI and valid of the last
+                                        window (section 3.9, pma_rx Interface, section 5.6)
+   ID (0x000)                           version field 2
+   Status snapshot                      20 bits wider, carrying the quality register
+   Status and configuration crossings   transfer register loaded only while the handshake is idle
+                                        and its own domain is out of reset (section 3.8)
+   ===================================  ==========================================================
+
+The RTL, model and testbench changes are the patches eco/rtl.patch,
+eco/model.patch and eco/tb.patch, which make applies to a copy of rtl/,
+model/, tb/ and tests/cases/ under build/r12/src. The new unit is
+rtl/link_quality.sv in that copy.
+
+8.2 ECO method
+--------------
+
+The start is release 1.1's final database as make rebuilds it. make
+synthesizes the patched copy with the frozen synthesis settings and derives
+the netlist change from the two synthesized netlists. Registers are matched
+by name; gate and net names do not match. A register is changed when its
+next-state function differs, or cannot be shown equal, and a clock gate
+when its enable does. The fan-in cones of new and changed registers and of
+changed gate enables are copied from the new netlist down to register
+outputs, ports and constants, and the gates of the old cones that are left
+driving nothing are removed.
+
+The ECO stage then places the new cells beside the logic that they connect,
+with every start cell locked and the chip's padding and dont-use list
+applied, hangs the new flops on existing clock leaves (section 8.3),
+stitches them into the scan chains (section 8.4), repairs the new nets,
+routes the changed nets with the clock trunks held, and ends as release
+1.1's ECO stage does: antenna rounds, the SRAM master restored, fill, and
+both supply nets checked.
+
+8.3 Clocking of the new flops
+-----------------------------
+
+Every net above the leaves of release 1.1's tree is a held trunk, and
+clk_sym had 0.581 ns of skew against the 0.6 ns cap at ss. A new clock gate
+for the quality register would add a stage: driving the 20 flops directly
+it misses the 150 ps clock-pin slew, and behind a clkbuf_16 leaf it adds
+0.60 to 0.66 ns at ss, which gives 0.83 ns of skew on a leaf at the mean
+arrival and 3.7 ns of insertion on a late one. The quality register
+therefore loads through a data enable. Each new flop hangs on an existing
+leaf net of its own tree whose released arrival lies well inside the
+spread, within the leaf's span, and adds about 5 ps at ss to that leaf. The
+snapshot bits join the loads of the existing snapshot and load gates.
+
+8.4 Scan
+--------
+
+Every new flop is a scan flop in one of the 12 chains, which stay within
+one flop of each other. A new flop is inserted beside a near chain flop of
+its own tree, and a lockup latch is added where a chain changes tree.
