@@ -183,6 +183,9 @@ sram-trial: sram-views
 FINAL_VARIANT ?= eco
 FINAL          = $(call RESULTS,$(FINAL_VARIANT))/6_final.odb
 FLOORPLAN = $(call RESULTS,base)/2_floorplan.odb
+
+# The four-state reset check reads the synthesized netlist of the release
+SYNTH_VARIANT ?= base
 PADDING   = --padding $(RULES)/padding.tcl
 
 # Every check runs, and the target fails at the end if any of them failed
@@ -195,7 +198,7 @@ checks:
 	openroad -python -exit scripts/check_padding.py $(FINAL) $(PADDING) || status=1; \
 	CLOCK_DB=$(FINAL) CLOCK_FLOORPLAN_DB=$(FLOORPLAN) openroad -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
 	python3 scripts/scan_shift.py $(FINAL) || status=1; \
-	scripts/check_reset_x.sh $(call RESULTS,base)/1_2_yosys.v $(ROOT)/build/reset_x || status=1; \
+	scripts/check_reset_x.sh $(call RESULTS,$(SYNTH_VARIANT))/1_2_yosys.v $(ROOT)/build/reset_x/$(SYNTH_VARIANT) || status=1; \
 	exit $$status
 
 signoff: $(FINAL)
