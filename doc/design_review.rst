@@ -328,4 +328,12 @@ it had left out the square register.
           (skew 0.83 ns, or 3.7 ns of                       cones of clock gate enables.
           insertion). Its enable would end at
           a GATE pin, not a register.
+   E-6    A symbol reset of the minimum 4         Moderate  The minimum low time of rst_sym_n is 12         reasoned from the handshake timing; not
+          cycles just after a status request                clk_sym cycles (160 ns, four clk_ring           simulated, since a zero-delay simulation
+          rises ends before the ring side                   cycles), so the ring side's load ends before    loads the whole word
+          loads the word, which takes up to                 the symbol side can load again.
+          four clk_ring cycles. The snapshot
+          reloads at the first edge after the
+          release, on the ring side's load.
+          Found while the E-3 fix was written.
    =====  ======================================  ========  ==============================================  ==========================================

@@ -310,14 +310,18 @@ test_mode bypasses both synchronizers so that scan controls the resets.
    ===========  ==============================  ===============================================
    Reset        Minimum low time                Clears
    ===========  ==============================  ===============================================
-   rst_sym_n    4 clk_sym cycles (53.3 ns)      every symbol-domain register, coefficients to
+   rst_sym_n    12 clk_sym cycles (160 ns)      every symbol-domain register, coefficients to
                                                 their reset values, starts the table sweep
    rst_ring_n   4 clk_ring cycles (160 ns)      frame, registers, pending coefficient access
    ===========  ==============================  ===============================================
 
 The minimum covers the two synchronizer stages and the handshake registers
-of the crossings, which must be low before the release. Both may be low
-together. The order of their release is free.
+of the crossings, which must be low before the release. That of rst_sym_n
+also covers a status load that the ring side has under way when the reset
+asserts, since the ring side takes a raised request up to four clk_ring
+cycles later and the symbol side loads a new snapshot at the first edge
+after the release. It was 4 clk_sym cycles up to release 1.1. Both resets
+may be low together. The order of their release is free.
 
 The synchronized symbol reset is released at the second rising edge of
 clk_sym after rst_sym_n rises. The first edge r at which the symbol domain
@@ -409,5 +413,6 @@ resource or edge is given below.
 Release 1.2 adds QUALITY (section 5.6), sets the ID version to 2, and loads
 each crossing's transfer register only while its own domain is out of reset
 (section 5.4). In release 1.1 a reset of the sending domain could change a
-word while the other side loaded it. Nothing else seen at the ports or
-registers changes.
+word while the other side loaded it. The minimum low time of rst_sym_n
+grows from 4 to 12 clk_sym cycles (section 6). Nothing else seen at the
+ports or registers changes.

@@ -788,6 +788,7 @@ pin, clock or mode changes.
    Status snapshot                      20 bits wider, carrying the quality register
    Status and configuration crossings   transfer register loaded only while the handshake is idle
                                         and its own domain is out of reset (section 3.8)
+   rst_sym_n minimum low time           12 clk_sym cycles (160 ns), from 4
    ===================================  ==========================================================
 
 The RTL, model and testbench changes are the patches eco/rtl.patch,
