@@ -1,6 +1,6 @@
 diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
---- a/tb/pma_rx_tb.sv	2026-12-26 03:02:09.123725595 +0000
-+++ b/tb/pma_rx_tb.sv	2026-12-26 03:02:09.126832263 +0000
+--- a/tb/pma_rx_tb.sv	2026-12-26 03:08:58.596241617 +0000
++++ b/tb/pma_rx_tb.sv	2026-12-26 03:08:58.600125292 +0000
 @@ -31,13 +31,14 @@
    localparam logic [11:0] LOOP         = 12'h012;
    localparam logic [11:0] ACTIVE       = 12'h013;
@@ -166,7 +166,7 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
      expect_status(OP_READ, 12'h022, 32'h0, ERROR, "read of 022");
      expect_status(OP_WRITE, 12'h3FF, 32'h0, ERROR, "write of 3FF");
      expect_status(OP_READ, TAIL_BASE + 12'(TAIL_TAPS), 32'h0, ERROR, "tail tap past the last");
-@@ -2170,6 +2200,554 @@
+@@ -2170,6 +2200,559 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -420,11 +420,16 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
 +  endfunction
 +
 +  // Bits 30:19 of QUALITY read 0, so the filler of all ones ends the list
++  // The release 1.2 cases are written by the patched model at build, so
++  // their folder comes from +cases= when it is not tests/cases
 +  task automatic load_quality(input string name, output bit loaded);
++    string folder;
 +    string path;
 +
-+    load_vectors({"tests/cases/", name, ".vec.hex"}, loaded);
-+    path = {"tests/cases/", name, ".quality.hex"};
++    folder = "tests/cases";
++    void'($value$plusargs("cases=%s", folder));
++    load_vectors({folder, "/", name, ".vec.hex"}, loaded);
++    path = {folder, "/", name, ".quality.hex"};
 +    foreach (quality_words[k]) quality_words[k] = '1;
 +    $readmemh(path, quality_words);
 +    quality_count = 0;
@@ -721,7 +726,7 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -2231,6 +2809,8 @@
+@@ -2231,6 +2814,8 @@
      ring_release      = 0.0;
      ctrl_shadow       = CTRL_RESET;
      drops_expected    = 0;
@@ -730,7 +735,7 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
      phase_of_test     = "start";
      foreach (output_mismatches[i]) output_mismatches[i] = 0;
      foreach (output_first[i]) output_first[i] = 0;
-@@ -2265,14 +2845,15 @@
+@@ -2265,14 +2850,15 @@
      // start state of zeros the reset synchronizers already read 0, and the
      // registers on gated clocks would never see their reset fall.
      run_clocks();
@@ -748,7 +753,7 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
        fail($sformatf("no test named %s", test));
        finish_run();
      end
-@@ -2360,5 +2941,37 @@
+@@ -2360,5 +2946,37 @@
        finish_run();
      end
    end

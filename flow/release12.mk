@@ -13,7 +13,10 @@ R12_SRC    := $(R12)/src
 R12_PATCH  := rtl model tb
 R12_CASES  ?= quality overload
 
-eco-src:
+R12_APPLIED := $(R12_SRC)/applied
+R12_INPUTS  := $(wildcard $(ROOT)/eco/*.patch $(ROOT)/rtl/*.sv $(ROOT)/model/*.py $(ROOT)/tb/*.sv $(ROOT)/tests/cases/*.hex)
+
+$(R12_APPLIED): $(R12_INPUTS)
 	rm -rf $(R12_SRC)
 	mkdir -p $(R12_SRC)/tests
 	cp -r $(ROOT)/rtl $(ROOT)/model $(ROOT)/tb $(R12_SRC)/
@@ -22,6 +25,9 @@ eco-src:
 	  patch -p1 -s --no-backup-if-mismatch -d $(R12_SRC) < $(ROOT)/eco/$$part.patch || exit 1; \
 	done
 	cd $(R12_SRC) && python3 model/gen_vectors.py $(R12_CASES) --out tests/cases
+	touch $@
+
+eco-src: $(R12_APPLIED)
 
 .PHONY: eco-src
 
@@ -33,9 +39,13 @@ eco-src:
 R12_DESIGN := $(ROOT)/eco/design.json
 R12_FILES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(R12_DESIGN))
 
-eco-synth: sram-views
+R12_NETLIST = $(call RESULTS,r12)/1_2_yosys.v
+
+$(R12_NETLIST): $(R12_APPLIED) $(R12_DESIGN) $(ROOT)/flow/config.mk | sram-views
 	rm -rf $(call VARIANT,r12)
 	$(ORFS) FLOW_VARIANT=r12 VERILOG_FILES="$(addprefix $(ROOT)/,$(R12_FILES))" synth
+
+eco-synth: $(R12_NETLIST)
 
 .PHONY: eco-synth
 
@@ -64,3 +74,42 @@ crossing-hold-r11:
 	grep -Eq '^status crossing: [0-9]+ symbol resets, [0-9]+ status reads in them, [1-9][0-9]* resets with another word' $(R11_CROSSING)/run.log
 
 .PHONY: crossing-hold-r11
+
+# ----------------------------------------------------------------------------
+# Netlist change on the released database
+# ----------------------------------------------------------------------------
+
+R12_CHANGE  := $(R12)/change
+R12_OLD      = $(call RESULTS,base)/1_2_yosys.v
+R12_START    = $(call RESULTS,eco)/6_final.odb
+R12_LIBERTY  = --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+               --liberty $(SRAM_LIB)
+
+$(R12_CHANGE)/plan.tsv: $(R12_OLD) $(R12_NETLIST) $(ROOT)/flow/eco12_netlist.py | sram-views
+	rm -rf $(R12_CHANGE)
+	python3 $(ROOT)/flow/eco12_netlist.py derive --old $(R12_OLD) --new $(R12_NETLIST) \
+	  --out $(R12_CHANGE) $(R12_LIBERTY)
+
+$(R12_CHANGE)/r12_1_netlist.odb: $(R12_CHANGE)/plan.tsv $(R12_START) $(ROOT)/flow/eco12_netlist.tcl
+	ECO12_DIR=$(R12_CHANGE) ECO12_IN_DB=$(R12_START) \
+	  openroad -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco12_netlist.tcl 2>&1 | tee $(R12_CHANGE)/eco12_netlist.log
+
+eco12-netlist: $(R12_CHANGE)/r12_1_netlist.odb
+
+# New and changed inputs of the edited database against the new netlist by
+# yosys, every other input against the released database by structure
+R12_CHECK = python3 $(ROOT)/flow/eco12_netlist.py check --plan $(R12_CHANGE)/plan.tsv --new $(R12_NETLIST) \
+              --before $(R12_CHANGE)/r12_0_in.v --after $(R12_CHANGE)/r12_1_netlist.v $(R12_LIBERTY)
+
+eco12-check: $(R12_CHANGE)/r12_1_netlist.odb
+	$(R12_CHECK) 2>&1 | tee $(R12_CHANGE)/check.log
+
+# The check must fail once the first changed register's D is moved onto
+# another of its inputs
+eco12-check-bad: $(R12_CHANGE)/r12_1_netlist.odb
+	! $(R12_CHECK) --break "$$(awk -F'\t' '$$1 == "pin" {print $$2 ":" $$3; exit}' $(R12_CHANGE)/plan.tsv)" \
+	    > $(R12_CHANGE)/check_bad.log 2>&1
+	cat $(R12_CHANGE)/check_bad.log
+	grep -q 'differs from the new netlist' $(R12_CHANGE)/check_bad.log
+
+.PHONY: eco12-netlist eco12-check eco12-check-bad

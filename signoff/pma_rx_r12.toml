@@ -10,8 +10,8 @@ patience = 4
 # The patched RTL's synthesized netlist, and the ECO stage's database
 [files]
 synth = "build/pma_rx/flow/results/sky130hd/pma_rx/r12/1_2_yosys.v"
-odb   = "build/pma_rx/flow/results/sky130hd/pma_rx/r12eco/6_final.odb"
-gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/r12eco/6_final.gds"
+odb   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12/6_final.odb"
+gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Start of the change
@@ -32,8 +32,11 @@ max    = 0
 # ----------------------------------------------------------------------------
 
 # The main bench holds its limit of 12 runs, so the change's tests run as a
-# second bench of the same top
+# second bench of the same top. signoff runs it in coverage and mutants,
+# where each run must pass with no mutant on, and not in bench or gatesim.
+# Its cases are written by the patched model at build.
 [[extra_bench]]
 top      = "pma_rx_tb"
 files    = ["build/r12/src/tb/pma_rx_line_pkg.sv", "build/r12/src/tb/pma_rx_tb.sv"]
-plusargs = ["+test=crossing_hold", "+test=quality", "+test=quality_limits", "+test=quality_reset"]
+plusargs = ["+test=crossing_hold", "+test=quality +cases=build/r12/src/tests/cases",
+            "+test=quality_limits +cases=build/r12/src/tests/cases", "+test=quality_reset +cases=build/r12/src/tests/cases"]
