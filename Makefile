@@ -174,6 +174,12 @@ sram-trial: sram-views
 	grep -q 'Number of violations = 0\.' $(TRIAL_DIR)/faults.txt
 
 # ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+include $(ROOT)/flow/release12.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 
@@ -201,9 +207,16 @@ checks:
 	scripts/check_reset_x.sh $(call RESULTS,$(SYNTH_VARIANT))/1_2_yosys.v $(ROOT)/build/reset_x/$(SYNTH_VARIANT) || status=1; \
 	exit $$status
 
-signoff: $(FINAL)
+# Both releases are built and judged: release 1.1 by its own configuration
+# on the ECO stage's database, release 1.2 by the change's configuration on
+# the database of its ECO (flow/release12.mk)
+signoff: $(FINAL) $(R12_FINAL)
 	signoff run signoff/pma_rx.toml -D variant=$(FINAL_VARIANT) --out $(ROOT)/build/signoff/pma_rx; \
-	status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/pma_rx_r12.toml --out $(ROOT)/build/signoff/pma_rx-r12 || status=1; \
+	$(MAKE) --no-print-directory checks FINAL_VARIANT=eco12 SYNTH_VARIANT=r12 || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK_HOME)
@@ -311,4 +324,3 @@ eco-slew-bad:
 # ----------------------------------------------------------------------------
 
 -include $(ROOT)/flow/views.mk
-include $(ROOT)/flow/release12.mk

@@ -94,6 +94,9 @@ $(R12_CHANGE)/r12_1_netlist.odb: $(R12_CHANGE)/plan.tsv $(R12_START) $(ROOT)/flo
 	ECO12_DIR=$(R12_CHANGE) ECO12_IN_DB=$(R12_START) \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco12_netlist.tcl 2>&1 | tee $(R12_CHANGE)/eco12_netlist.log
 
+# The derivation writes the new flops' list beside the plan
+$(R12_CHANGE)/new_flops.tsv: $(R12_CHANGE)/plan.tsv ;
+
 eco12-netlist: $(R12_CHANGE)/r12_1_netlist.odb
 
 # New and changed inputs of the edited database against the new netlist by
@@ -113,3 +116,46 @@ eco12-check-bad: $(R12_CHANGE)/r12_1_netlist.odb
 	grep -q 'differs from the new netlist' $(R12_CHANGE)/check_bad.log
 
 .PHONY: eco12-netlist eco12-check eco12-check-bad
+
+# ----------------------------------------------------------------------------
+# Physical ECO of the change
+# ----------------------------------------------------------------------------
+
+# The change's database holds the new cells unplaced, with the new flops'
+# clock and scan inputs open. The stage places, clocks, stitches, repairs
+# and routes them on release 1.1's routed block, in a variant of its own.
+# Release 1.1's ECO variant is read as it stands. It is no prerequisite,
+# because make would build it again whenever its scripts are newer.
+R12_ECO      = $(call RESULTS,eco12)
+R12_MODES   := func shift
+
+$(R12_ECO)/6_final.odb: $(R12_CHANGE)/r12_1_netlist.odb $(R12_CHANGE)/new_flops.tsv $(R12_NETLIST) \
+                        $(ROOT)/flow/eco12.tcl $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_clock_leaves.tcl \
+                        $(ROOT)/flow/eco12_scan.tcl $(ROOT)/flow/eco12_timing.tcl $(ROOT)/flow/eco_extract.tcl
+	rm -rf $(call VARIANT,eco12)
+	mkdir -p $(call VARIANT,eco12)
+	cp $(call RESULTS,eco)/6_final.odb $(R12_ECO)/6_0_eco_in.odb
+	cp $(call RESULTS,eco)/6_final.sdc $(R12_ECO)/6_0_eco_in.sdc
+	cp $(call RESULTS,eco)/6_final.spef $(R12_ECO)/6_0_eco_in.spef
+	cp $(call RESULTS,eco)/scan_chains.tsv $(R12_ECO)/6_0_scan_chains.tsv
+	cp $(call RESULTS,eco)/5_2_trunks.wires $(call RESULTS,eco)/1_synth.sdc $(call RESULTS,eco)/5_route.sdc $(R12_ECO)/
+	cp $(R12_CHANGE)/r12_1_netlist.odb $(R12_ECO)/6_0_change.odb
+	cp $(call RESULTS,eco)/6_final.sdc $(R12_ECO)/6_0_change.sdc
+	cp $(R12_CHANGE)/new_flops.tsv $(R12_NETLIST) $(R12_ECO)/
+	$(ORFS) FLOW_VARIANT=eco12 RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(ORFS) FLOW_VARIANT=eco12 ECO_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco/6_0_eco_drc.rpt \
+	  RUN_SCRIPT=$(ROOT)/flow/eco12.tcl RUN_LOG_NAME_STEM=6_0_eco12 run
+	cp $(R12_ECO)/6_1_fill.sdc $(R12_ECO)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco12 do-6_report do-gds
+	for mode in $(R12_MODES); do \
+	  TIMING_DB=$(R12_ECO)/6_final.odb TIMING_SPEF=$(R12_ECO)/6_2_eco12 TIMING_MODE=$$mode \
+	  TIMING_LEAVES=$(R12_ECO)/6_0_eco12_leaves.tsv \
+	    openroad -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco12_timing.tcl \
+	    2>&1 | tee $(call LOGS,eco12)/6_2_timing_$$mode.log || exit 1; \
+	done
+
+eco12: $(R12_ECO)/6_final.odb
+
+.PHONY: eco12
+
+R12_FINAL = $(R12_ECO)/6_final.odb

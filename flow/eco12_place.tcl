@@ -1,0 +1,146 @@
+# ============================================================================
+# eco12_place.tcl    New cells placed beside the logic they connect
+# ============================================================================
+
+namespace eval eco12_place {
+  # A net with more pins than this (a reset, the scan enable) pulls a cell
+  # only if it has no other placed neighbour
+  variable fanout 24
+}
+
+proc eco12_place::state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Mean location of the placed pins and ports on a cell's signal nets, the
+# cells still waiting left out
+proc eco12_place::centroid {inst waiting} {
+  variable fanout
+  set near {}
+  set wide {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set points {}
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$cell isPlaced] || [dict exists $waiting $cell]} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {$found} {
+        lappend points [list $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend points [list $x $y]
+      }
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $fanout} {
+      lappend wide {*}$points
+    } else {
+      lappend near {*}$points
+    }
+  }
+  if {![llength $near]} {
+    set near $wide
+  }
+  if {![llength $near]} {
+    return {}
+  }
+  set sx 0
+  set sy 0
+  foreach point $near {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  return [list [expr {$sx / [llength $near]}] [expr {$sy / [llength $near]}]]
+}
+
+# Cells next to placed logic go first, each to the centroid of its placed
+# pins, then the cells next to those, until every cell stands. A round sees
+# only the cells placed before it.
+proc eco12_place::seed {cells} {
+  set waiting [dict create]
+  foreach inst $cells {
+    dict set waiting $inst 1
+  }
+  set round 0
+  while {[dict size $waiting]} {
+    incr round
+    set spots {}
+    foreach inst [dict keys $waiting] {
+      set point [centroid $inst $waiting]
+      if {$point ne {}} {
+        lappend spots $inst $point
+      }
+    }
+    if {![llength $spots]} {
+      error "eco12_place: [dict size $waiting] new cells connect to no placed cell"
+    }
+    foreach {inst point} $spots {
+      set master [$inst getMaster]
+      $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+                        [expr {[lindex $point 1] - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      dict unset waiting $inst
+    }
+    puts "eco12_place: round $round seeds [expr {[llength $spots] / 2}] cells"
+  }
+}
+
+# Legalizes with every cell that is still as recorded LOCKED, so that only
+# new and edited cells move, and gives each locked cell its status back
+proc eco12_place::legalize {block recorded} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $recorded $name]
+        && [dict get $recorded $name] eq [state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Cells of the record that stand elsewhere, that have another master, and
+# that are gone
+proc eco12_place::changed {block recorded} {
+  set moved {}
+  set resized {}
+  set removed {}
+  dict for {name state} $recorded {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend removed $name
+      continue
+    }
+    set now [state $inst]
+    if {[lindex $now 0] ne [lindex $state 0]} {
+      lappend resized $name
+    } elseif {$now ne $state} {
+      lappend moved $name
+    }
+  }
+  return [list $moved $resized $removed]
+}
+
+proc eco12_place::record {block} {
+  set recorded [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      dict set recorded [$inst getName] [state $inst]
+    }
+  }
+  return $recorded
+}
