@@ -54,7 +54,7 @@ proc rewired_nets {block released} {
 # ----------------------------------------------------------------------------
 
 # Nets whose pins differ from the released block are routed again, and
-# every cell of the released block must stand where it stood
+# the cells that the change kept are compared with where they stood
 set released [odb::dbDatabase_create]
 odb::read_db $released $::env(RESULTS_DIR)/6_0_eco_in.odb
 set released_block [[$released getChip] getBlock]
@@ -133,7 +133,6 @@ global_route -start_incremental
 eco12_place::seed $new
 eco12_place::legalize $block $start
 
-set dbu [$block getDbUnitsPerMicron]
 lassign [eco12_place::changed $block $start] moved resized removed
 if {[llength $moved] || [llength $resized] || [llength $removed]} {
   error "eco12: placing the new cells changed [llength [concat $moved $resized $removed]] start cells"
@@ -332,11 +331,10 @@ write_db $::env(RESULTS_DIR)/6_0_eco12_routed.odb
 # Antenna rounds
 # ----------------------------------------------------------------------------
 
-# The repair's own global route, in a session that has already run the
-# incremental one, marks guides congested, and the detailed router then
-# refuses the whole block (DRT-0352, 36 diodes in the first trial). Such
-# guides are written again unmarked, and the route's fault report judges
-# the nets.
+# The antenna repair routes its nets again globally and, in a session that
+# has run the incremental route, marks their guides congested. The
+# detailed router then refuses the whole block (DRT-0352). Those guides are
+# written again unmarked, and the route's fault report judges the nets.
 proc unmark_guides {block} {
   set names {}
   foreach net [$block getNets] {
@@ -430,6 +428,10 @@ foreach net [$block getNets] {
     incr open
   }
 }
+set channel [open $::env(REPORTS_DIR)/6_0_eco12_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]] && ![string match *__fill_* [[$inst getMaster] getName]]} {
@@ -439,7 +441,7 @@ foreach inst [$block getInsts] {
 lassign [eco12_place::changed $block $start] moved resized removed
 puts "eco12: $added cells added ([llength $new] of the change), [llength $moved] start cells moved,\
       [llength $resized] resized, [llength $removed] removed, [dict size $nets] nets routed again, $open without a wire,\
-      $rounds antenna rounds, [expr {([clock seconds] - $started) / 60}] minutes"
+      $rounds antenna rounds, $violations router faults, [expr {([clock seconds] - $started) / 60}] minutes"
 if {[llength $moved] || $open} {
   error "eco12: [llength $moved] start cells moved and $open nets without a wire"
 }

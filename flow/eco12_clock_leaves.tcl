@@ -21,8 +21,11 @@ namespace eval eco12_clock {
   variable new_limit 3
   # Span of a leaf's cells that a flop may stand outside, um
   variable reach 5.0
-  # Cost of one more new flop on a leaf, um of distance
+  # Cost of one more new flop on a leaf, of a leaf near either end of the
+  # spread, and of each ns beyond the margin, um of distance
   variable crowding 30.0
+  variable edge 200.0
+  variable lateness 2000.0
   variable leaves [dict create]
   variable spread [dict create]
 }
@@ -206,10 +209,10 @@ proc eco12_clock::widen {root earliest latest} {
 # Cost of a leaf for a flop at x y, or "" where the leaf can't take it: the
 # distance to the leaf's nearest cell, with penalties outside the leaf's
 # span, near either end of the released spread, and for each new flop that
-# the leaf already takes. A leaf can't take a flop that would bring it
-# within the guard of either cap. The leaves behind the status load gate
-# hold clk_ring's latest arrivals, so its new flops can only widen that
-# spread, within the caps.
+# the leaf already takes, and by the expected lateness beyond the margin.
+# A leaf can't take a flop that would bring it within the guard of either
+# cap. The leaves behind the status load gate hold clk_ring's latest
+# arrivals, so its new flops can only widen that spread, within the caps.
 proc eco12_clock::cost {leaf x y dbu} {
   variable load_step
   variable margin
@@ -220,6 +223,8 @@ proc eco12_clock::cost {leaf x y dbu} {
   variable new_limit
   variable reach
   variable crowding
+  variable edge
+  variable lateness
   variable spread
   set count [expr {[llength [dict get $leaf added]] + 1}]
   if {[dict get $leaf sinks] + $count > $leaf_limit || $count > $new_limit} {
@@ -245,7 +250,11 @@ proc eco12_clock::cost {leaf x y dbu} {
     set cost [expr {$cost + 4 * $outside}]
   }
   if {$late > $latest - $margin || [dict get $leaf earliest] < $earliest + $margin} {
-    set cost [expr {$cost + 200}]
+    set cost [expr {$cost + $edge}]
+  }
+  set over [expr {$late - ($latest - $margin)}]
+  if {$over > 0} {
+    set cost [expr {$cost + $lateness * $over}]
   }
   return $cost
 }

@@ -675,6 +675,24 @@ def derive(arguments):
     cone_group = {}
     ties = {}
 
+    # A net that also drives the reset pin of a matched register whose pins
+    # all compared equal has that pin's function in the database too, so the
+    # new flops take the released reset tree there. Copied, the reset
+    # synchronizer's test multiplexer became a second reset root beside the
+    # test_mode port.
+    def root_net(net):
+        while not isinstance(net, str):
+            driver = new.driver.get(net)
+            if driver is None or driver[0] == "port" or not new.is_buffer(driver[0]):
+                return net
+            net = next(iter(driver[0].inputs.values()))
+        return net
+
+    released_resets = {}
+    for (kind, key, pin), net in sorted(new_sinks.items()):
+        if kind == "seq" and pin in ("RESET_B", "SET_B") and key in old_registers and key not in changed_registers:
+            released_resets.setdefault(root_net(net), (old_registers[key].name, pin))
+
     def symbol(kind, *fields):
         key = (kind,) + fields
         if key not in symbols:
@@ -694,6 +712,8 @@ def derive(arguments):
             fail(f"a cone reaches an undriven net in the new netlist ({net})")
         if driver[0] == "port":
             return symbol("port", driver[1])
+        if net in released_resets:
+            return symbol("reg", *released_resets[net])
         cell, pin = driver
         if cell.kind == "seq":
             if cell.key in old_registers:

@@ -3,9 +3,11 @@
 # ============================================================================
 
 namespace eval eco12_place {
-  # A net with more pins than this (a reset, the scan enable) pulls a cell
-  # only if it has no other placed neighbour
+  # A net with more pins than this (a reset, a branch of the scan enable)
+  # pulls a cell only once no cell is left that other nets can place
   variable fanout 24
+  # Pins that say nothing of where a cell belongs
+  variable ignored {CLK GATE_N SCD SCE}
 }
 
 proc eco12_place::state {inst} {
@@ -13,17 +15,19 @@ proc eco12_place::state {inst} {
 }
 
 # Mean location of the placed pins and ports on a cell's signal nets, the
-# cells still waiting left out
-proc eco12_place::centroid {inst waiting} {
+# cells still waiting left out. Wide nets count only where asked.
+proc eco12_place::centroid {inst waiting wide} {
   variable fanout
-  set near {}
-  set wide {}
+  variable ignored
+  set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in $ignored} {
       continue
     }
-    set points {}
+    if {!$wide && [llength [$net getITerms]] + [llength [$net getBTerms]] > $fanout} {
+      continue
+    }
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || ![$cell isPlaced] || [dict exists $waiting $cell]} {
@@ -40,30 +44,24 @@ proc eco12_place::centroid {inst waiting} {
         lappend points [list $x $y]
       }
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $fanout} {
-      lappend wide {*}$points
-    } else {
-      lappend near {*}$points
-    }
   }
-  if {![llength $near]} {
-    set near $wide
-  }
-  if {![llength $near]} {
+  if {![llength $points]} {
     return {}
   }
   set sx 0
   set sy 0
-  foreach point $near {
+  foreach point $points {
     incr sx [lindex $point 0]
     incr sy [lindex $point 1]
   }
-  return [list [expr {$sx / [llength $near]}] [expr {$sy / [llength $near]}]]
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
 }
 
 # Cells next to placed logic go first, each to the centroid of its placed
 # pins, then the cells next to those, until every cell stands. A round sees
-# only the cells placed before it.
+# only the cells placed before it. Seeded through the scan enable, the new
+# flops of the change went to its buffers at the south edge, and their
+# cones after them.
 proc eco12_place::seed {cells} {
   set waiting [dict create]
   foreach inst $cells {
@@ -73,10 +71,15 @@ proc eco12_place::seed {cells} {
   while {[dict size $waiting]} {
     incr round
     set spots {}
-    foreach inst [dict keys $waiting] {
-      set point [centroid $inst $waiting]
-      if {$point ne {}} {
-        lappend spots $inst $point
+    foreach wide {0 1} {
+      foreach inst [dict keys $waiting] {
+        set point [centroid $inst $waiting $wide]
+        if {$point ne {}} {
+          lappend spots $inst $point
+        }
+      }
+      if {[llength $spots]} {
+        break
       }
     }
     if {![llength $spots]} {

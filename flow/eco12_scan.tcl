@@ -5,8 +5,10 @@
 namespace eval eco12_scan {
   variable lockup_cell sky130_fd_sc_hd__dlxtn_1
   # Cost of a flop placed in a chain with no flop of its own clock, which
-  # takes two lockup latches, um of wire
-  variable crossing 300.0
+  # takes two lockup latches, um of wire. It lies above most distances in
+  # the logic band, so that a flop goes to a chain of its own clock
+  # wherever one has room.
+  variable crossing 1000.0
   variable chains {}
   variable clock [dict create]
   variable cell  [dict create]
@@ -176,7 +178,9 @@ proc eco12_scan::first_stage {name} {
 # Cheapest slot of a chain for a flop of the clock at x y, as cost, index
 # of the cell that it goes before, and whether it crosses clocks. A slot
 # of the flop's own clock goes before a flop of that clock. A crossing
-# slot lies between two flops of one other clock.
+# slot lies between two flops of one other clock. No flop goes ahead of a
+# chain's first cell, on the long link from scan_in, where the new flops
+# would gather away from every chain flop.
 proc eco12_scan::best_slot {block chain root x y} {
   variable chains
   variable clock
@@ -195,7 +199,7 @@ proc eco12_scan::best_slot {block chain root x y} {
                               - abs($px - $bx) - abs($py - $by)) / $dbu}]
       set paired [expr {$index > 0 && [first_stage $previous]}]
       if {[dict get $clock $name] eq $root} {
-        if {!$paired && ($same eq "" || $added < [lindex $same 0])} {
+        if {$index > 0 && !$paired && ($same eq "" || $added < [lindex $same 0])} {
           set same [list $added $index 0]
         }
       } elseif {$index > 0 && !$paired && ![is_latch $previous]
@@ -263,10 +267,9 @@ proc eco12_scan::insert {block chain index name root crosses} {
   set output [output_net $block $flop]
 
   set enable [$flop findITerm SCE]
-  if {[$enable getNet] ne "NULL"} {
-    $enable disconnect
+  if {[$enable getNet] eq "NULL"} {
+    $enable connect [[$after findITerm SCE] getNet]
   }
-  $enable connect [[$after findITerm SCE] getNet]
 
   if {!$crosses} {
     [$flop findITerm SCD] connect $data
@@ -310,8 +313,9 @@ proc eco12_scan::distance {block first second} {
 }
 
 # Each chain takes a share of the new flops, so that every chain ends at
-# the same length or one more. The flop that would lose most by not
-# getting its cheapest chain chooses first. A flop costs less in a chain
+# the same length or one more. The flops of the clock that the fewest
+# chains hold choose first, then the flop that would lose most by not
+# getting its cheapest chain. A flop costs less in a chain
 # that already takes a new flop of its clock, beside which it can go, so
 # that the flops of a clock that a chain lacks share one pair of lockup
 # latches. Within a chain the flops then go in one at a time, each time
@@ -327,6 +331,14 @@ proc eco12_scan::stitch {block flops} {
   }
   set base   [expr {$total / $count}]
   set extras [expr {$total % $count}]
+
+  variable clock
+  set holders [dict create]
+  foreach names $chains {
+    foreach root [lsort -unique [lmap name $names {dict get $clock $name}]] {
+      dict incr holders $root
+    }
+  }
 
   set roots [dict create]
   set costs [dict create]
@@ -363,11 +375,12 @@ proc eco12_scan::stitch {block flops} {
       }
       set options [lsort -real -index 0 $options]
       set regret [expr {[llength $options] > 1 ? [lindex $options 1 0] - [lindex $options 0 0] : 1e9}]
-      if {$pick eq "" || $regret > [lindex $pick 0]} {
-        set pick [list $regret $name [lindex $options 0 1]]
+      set rank [expr {[dict exists $holders [dict get $roots $name]] ? [dict get $holders [dict get $roots $name]] : 0}]
+      if {$pick eq "" || $rank < [lindex $pick 0] || ($rank == [lindex $pick 0] && $regret > [lindex $pick 1])} {
+        set pick [list $rank $regret $name [lindex $options 0 1]]
       }
     }
-    lassign $pick regret name chain
+    lassign $pick rank regret name chain
     if {[lindex $lengths $chain] + [llength [dict get $share $chain]] == $base} {
       incr extras -1
     }
