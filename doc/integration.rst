@@ -132,7 +132,7 @@ Interface, section 6, says what each reset clears.
    ===========  ======  ==============================  ==================
    Reset        Edge    Minimum low time                Release
    ===========  ======  ==============================  ==================
-   rst_sym_n    West    4 clk_sym cycles (53.3 ns)      free, either order
+   rst_sym_n    West    12 clk_sym cycles (160 ns)      free, either order
    rst_ring_n   North   4 clk_ring cycles (160 ns)      free, either order
    ===========  ======  ==============================  ==================
 

@@ -23,9 +23,16 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "release 1.2 is a functional ECO on release 1.1's final database"
 
+# The change's own targets: no start cell moved, and at most twice the
+# cells that the patch synthesizes to (1,501 copied cone cells and 145 new
+# flops, build/r12/change/change.txt)
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 3292
 
 # ----------------------------------------------------------------------------
 # Release 1.2 tests
