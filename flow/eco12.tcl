@@ -131,7 +131,7 @@ reserved_blockages_lift
 global_route -start_incremental
 
 eco12_place::seed $new
-eco12_place::spread $block $new 0.6
+eco12_place::spread $block $new 0.45
 eco12_place::legalize $block $start
 
 lassign [eco12_place::changed $block $start] moved resized removed

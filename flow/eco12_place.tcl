@@ -100,7 +100,9 @@ proc eco12_place::seed {cells} {
 # detector to 88 to 99% of their area, and its detailed route began with
 # over 20,000 faults. Each new cell whose 20 um bin would pass the target
 # moves to the nearest bin with room, searched ring by ring, before it is
-# legalized.
+# legalized. At 60% (R31) the route still began with 32,683 faults, and a
+# full global route of that placement overflowed in the middle of the band
+# where the new cells stood.
 proc eco12_place::spread {block cells target} {
   set dbu  [$block getDbUnitsPerMicron]
   set size [expr {20 * $dbu}]
