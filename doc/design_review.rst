@@ -311,9 +311,9 @@ it had left out the square register.
           100 at 40 LSB rms), which reads as                The link monitor reads QUALITY with the PCS's   model's tests at the count threshold
           SQI 7 and valid.                                  link status (integration notes).
    E-3    A symbol reset clears request and       Serious   Each transfer register's clock gate is          test=crossing_hold, which fails on
-          acknowledge_sync, so the snapshot                 enabled only while its handshake is idle and    release 1.1's RTL (runs/r28_...); signoff
-          gate opens and reloads the word 8.3               its own domain is out of reset, so the word     crossings on the widened snapshot
-          ns before the ring side loads it at               stays still through a reset of the sending
+          acknowledge_sync, so the snapshot                 enabled only while its handshake is idle and    release 1.1's RTL through the status
+          gate opens and reloads the word 8.3               its own domain is out of reset, so the word     crossing (make crossing-hold-r11); signoff
+          ns before the ring side loads it at               stays still through a reset of the sending      crossings on the widened snapshot
           80 ns. The ring reset does the same               domain.
           to the configuration word. Present
           in release 1.1.
@@ -337,3 +337,9 @@ it had left out the square register.
           release, on the ring side's load.
           Found while the E-3 fix was written.
    =====  ======================================  ========  ==============================================  ==========================================
+
+The bench runs and the model's tests named above pass on the patched RTL
+(signoff's coverage and mutants with the change's configuration, and CI).
+The checks named on the ECO database (signoff's crossings and clocks, and
+the project's clock-tree check) have not run yet, because the release 1.2
+ECO stage has not yet ended with a routed database (runs R29 to R31).

@@ -77,6 +77,20 @@ constraints, but are static or asynchronous in functional use. Every output
 is driven from a register. In the shift mode every port is timed against
 the 25 MHz tester clock on both clock ports.
 
+2.1 Link Quality
+----------------
+
+Release 1.2 adds the read-only register QUALITY at ring address 0x015: the
+mean square of the detector's error over each window of 65,536 symbols
+(mse), a signal quality index in 3 dB steps (sqi), and a valid bit. The
+pma_rx Interface, section 5.6, gives the fields. QUALITY is a figure of the
+slice alone. The chip's link monitor must read it together with the PCS's
+link status: valid needs a quarter of the window's decisions to be nonzero,
+so a silent far end reads valid 0, but a window that the PCS has not locked
+to can still read valid. valid also reads 0 while the symbol domain is in
+reset or its table sweep runs (STATUS.sym_ready low), and mse and sqi then
+keep the last window's values. The ID register's version field reads 2.
+
 3 Clocks
 ========
 

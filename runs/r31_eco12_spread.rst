@@ -56,7 +56,7 @@ Cause and next step
 
 The released band is full in its middle (design review L-8), and the new
 logic's own nets add demand there that the released wires leave no room
-for, even at 60% cell area. The next run, R32 (commit after 52b21ad),
+for, even at 60% cell area. The next run, R32 (commit 6ce2b0a),
 spreads the new cells to bins under 45% of their area, which on R30's
 placement moved cells 152 um on average and 388 um at most. The new flops'
 reset pins are still joined at a leaf of the reset tree, which makes it a

@@ -13,7 +13,17 @@ with 5% OCV.
 
 ![pma_rx release 1.1, final layout of run R26](runs/r26_final_layout.png)
 
-**Release 1.1** is the ECO stage's final database of run R26, and it is
+**Release 1.2** adds the link quality register QUALITY (mse, SQI and a
+valid bit over windows of 65,536 symbols) and holds both clock-domain
+crossings' transfer registers through a reset of the sending domain, a
+fault present in release 1.1. It is a functional ECO on release 1.1's
+signed-off database: the RTL, model and testbench changes are patches in
+eco/, which make applies to a copy under build/r12, and release 1.1's RTL,
+model, testbench and flow scripts are unchanged, so make still rebuilds
+release 1.1 bit for bit (run R28). The pma_rx Specification, section 8,
+and the pma_rx Interface, section 8, list what changed. @R12STATUS@
+
+Release 1.1 is the ECO stage's final database of run R26, and it is
 **signed off**: the recorded signoff run on it (signoff run
 signoff/pma_rx.toml -D variant=eco --record, commit c927cb0) ended in
 SIGNOFF PASS with 29 checks passed, and signoff/pending is empty. R26 ran
@@ -76,7 +86,8 @@ is the arithmetic of the tail, FFE and table updates at one symbol per cycle
 | constraints/ | SDC by mode (func, shift) and the flow's |
 | flow/ | OpenROAD-flow-scripts settings, hooks, floorplan and chip-rule scripts |
 | scripts/ | the project's checks (floorplan, reserved tracks, clock trunks, padding, clock tree, scan shift, four-state reset), placed timing by unit, power sources, layout picture |
-| signoff/ | signoff configuration and the specification's limits |
+| signoff/ | signoff configurations (release 1.1 and the release 1.2 change), shared settings and the specification's limits |
+| eco/ | release 1.2's RTL, model and testbench patches and the patched copy's design file |
 | doc/ | specification, interface, design review |
 | runs/ | table of runs and their records |
 
@@ -95,7 +106,7 @@ The test command, which CI runs:
 .ci/run
 ```
 
-It runs three legs side by side and prints `N passed, N failed`:
+It runs four legs side by side and prints `N passed, N failed`:
 
 * `python3 -m pytest -q model/test_model.py` (reference model)
 * `signoff run signoff/pma_rx.toml --only lock,design,bench,mutants,coverage`
@@ -103,24 +114,32 @@ It runs three legs side by side and prints `N passed, N failed`:
   placement of the whole block, a check that every endpoint is timed in some mode and that no
   constraint matches nothing, the macro and supply checks, the floorplan
   check on the floorplan and the placed block and on its bad cases, every
-  check of the final layout on its bad case (`make checks-bad`), and
+  check of the final layout on its bad case (`make checks-bad`), the ECO
+  slew step on its bad report (`make eco-slew-bad`), and
   `signoff run --early` on the placed database
+* release 1.2: `make eco-src` (the patched copy and its vector cases), the
+  patched model's tests, `signoff run signoff/pma_rx_r12.toml --only
+  lock,design,bench,mutants,coverage`, and `make crossing-hold-r11`, which
+  must see the change's crossing test fail on release 1.1's RTL
 
-On a clean clone with an empty HOME, at commit 8e3341c, CI passed all three
-legs in 713 s on the machine's 15 cores (beside R27's signoff run), the bad
-cases of every project check among them. The commits after it change only
-documents.
+On a clean clone with an empty HOME, at commit 888f0cf, CI passed all four
+legs in 806 s on the machine's 15 cores (beside an ECO run).
 
 ## Build
 
 ```
 make place                 # synthesis, floorplan, scan stitch, placement and resizing
 make final                 # clock tree, routing, fill and GDS
-make eco                   # ECO stage on the routed block (variant eco, read by signoff and the checks)
-make checks                # the project's checks of the final layout
-make signoff               # make final and the ECO stage, then signoff and the project's checks
+make eco                   # release 1.1's ECO stage on the routed block (variant eco)
+make eco-src eco-synth     # release 1.2: the patched copy under build/r12/src, synthesized (variant r12)
+make eco12-netlist         # the netlist change applied to release 1.1's final database (build/r12/change)
+make eco12-check           # the edited database's new and changed inputs proved equal to the new netlist
+make eco12                 # release 1.2's ECO stage: place, clock, stitch, repair, route (variant eco12)
+make checks                # the project's checks of the final layout (FINAL_VARIANT=eco12 SYNTH_VARIANT=r12 for 1.2)
+make signoff               # both releases built, then signoff and the project's checks on each
 make sram-trial            # one SRAM column pair routed alone (TRIAL_ALIGN, TRIAL_DRIVERS, TRIAL_PIN_ACCESS)
 make floorplan-check-bad   # the floorplan check on its bad cases
+make crossing-hold-r11     # the release 1.2 crossing test on release 1.1's RTL, which must fail
 make views                 # hand-off views of the final layout, each read back
 TIMING_ODB=... openroad -exit scripts/place_timing.tcl
 ```
@@ -151,20 +170,41 @@ clock trunks, the reserved tracks, and drc.
 
 signoff/pending is empty. Each item below is open without a signoff miss.
 
+Release 1.2:
+
+* The change's four bench runs (crossing_hold, quality, quality_limits,
+  quality_reset) run as a second bench of the same top, since the main
+  bench holds its limit of 12 runs. signoff runs them in coverage and
+  mutants, where each must pass with no mutant on, but not in bench or
+  gatesim, and not at a release.
+* The configuration half of crossing_hold does not fail on release 1.1's
+  RTL at the specified clocks: clk_ring is exactly three clk_sym periods,
+  so the symbol side adopts a word before the next clk_ring edge could
+  reload it. It failed on release 1.1 with clk_ring at 36 ns, outside the
+  specification, and no run uses that. The status half fails on release
+  1.1 (make crossing-hold-r11: 25 of 72 symbol resets load another word).
+* The rule that the level count never wraps is not reached by a bench
+  window with every tentative level nonzero; the model's tests and a
+  scratch test of the unit reach it.
+* The longer minimum of rst_sym_n (E-6) rests on the handshake timing; a
+  zero-delay simulation loads whole words and can't show the fault.
+* The netlist change copies the whole read multiplexer of the ring (625 of
+  the 1,501 cone cells), since every frame register's function changes
+  with the new address.
+
+Release 1.1, and release 1.2 with it:
+
 * Tie cells are moved in the ECO stage, not in placement, where global
   placement spreads them (flow/sram_drivers.tcl skips tied pins). Moving
   them there changes the placement and needs a full pass.
 * The route step's antenna rounds and the ECO's run on the SRAM routing
   copy; a net that only the kit's abstract shows is logged by the ECO, not
   repaired.
-* clk_sym skew is 0.581 ns at ss against the 0.6 ns cap and the 0.4 ns the
-  tree is built for, so 19 ps are left.
 * The block is about 2.3 times its planned size (runs R01, R02 and R11).
-* Mutants 14 and 25 (registers that lose their reset) survive in signoff's
-  count. tb/lost_reset.sh proves both equivalent with ABC's dprove over the
-  part of the design that reads them, and fails on two control cases.
-* The ECO's slew step reads its violators from the text of the timing
-  report and passes over a line it can't parse (runs/r26_eco_round.rst).
+* Mutants of registers that lose their reset (u_combiner.subtract_point,
+  u_ffe.sample) survive in signoff's count. tb/lost_reset.sh proves both
+  equivalent with ABC's dprove over the part of the design that reads them,
+  and fails on two control cases.
 * signoff's drc leaves density out, and treats the SRAMs as black boxes.
 
 The project's own checks (`make checks`) stand beside signoff: the floorplan
