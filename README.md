@@ -18,10 +18,24 @@ valid bit over windows of 65,536 symbols) and holds both clock-domain
 crossings' transfer registers through a reset of the sending domain, a
 fault present in release 1.1. It is a functional ECO on release 1.1's
 signed-off database: the RTL, model and testbench changes are patches in
-eco/, which make applies to a copy under build/r12, and release 1.1's RTL,
-model, testbench and flow scripts are unchanged, so make still rebuilds
-release 1.1 bit for bit (run R28). The pma_rx Specification, section 8,
-and the pma_rx Interface, section 8, list what changed. @R12STATUS@
+eco/, which make applies to a copy under build/r12. Release 1.1's RTL,
+model and testbench are unchanged, and of its flow scripts only the ECO
+slew step changed, which now stops on a report line that it can't read;
+make still rebuilds release 1.1's ECO database bit for bit with it (run
+R28), and release 1.1's configuration, which now shares its settings with
+the change's in signoff/pma_rx_common.toml, gave SIGNOFF PASS (30 passed)
+on that database. The pma_rx Specification, section 8, and the pma_rx
+Interface, section 8, list what changed.
+
+Release 1.2 is **not signed off** and has no final database yet. Its
+patches, model, bench, coverage and mutants pass (signoff run
+signoff/pma_rx_r12.toml --only lock,design,bench,coverage,mutants, and CI),
+the netlist change is derived and proved (make eco12-check: 314 of 314 new
+and changed inputs equal to the new netlist, 0 misses), and its ECO stage
+places, clocks and stitches the change with no start cell moved, but its
+detailed route has not yet converged (runs R29 to R32): the new logic's
+nets meet little room in the middle of the released band. Release 1.1
+stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
 **signed off**: the recorded signoff run on it (signoff run
@@ -46,7 +60,10 @@ tie nets, one slew pin); R26 fixed both in the ECO stage
 
 ## Targets
 
-The table gives each target against the release's measurement.
+The table gives each target against release 1.1's measurement, since
+release 1.2 has no final database yet. On the patched RTL the bench still
+measures 1.000 symbols a cycle and a receive latency of 26 cycles (signoff
+run signoff/pma_rx_r12.toml, bench).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -148,23 +165,18 @@ build/ is a work folder that the flow fills and that is never committed.
 
 ## Closed in the latest pass
 
-Each item below was closed in run R26 (runs/r26_eco_round.rst), the ECO
-stage of commit 8cd0185 on R25's routed block.
+* The ECO slew step stops on a timing report line that names a violation
+  in a form that it does not read, where it passed over such a line
+  (make eco-slew-bad shows the stop; run R28 rebuilt release 1.1 with it).
+* Release 1.2's function: QUALITY and the crossing hold are specified
+  (pma_rx Specification, sections 3.8, 3.9 and 8; pma_rx Interface, sections
+  5.4, 5.6, 6 and 8), reviewed (design review, section 8, E-1 to E-6),
+  modelled bit for bit, written as RTL patches and tested. The change's
+  crossing test fails on release 1.1's RTL through the status crossing
+  (make crossing-hold-r11: 25 of 72 symbol resets load another word).
 
-* Antenna: the two failing nets of R25 were tie nets, 220 and 240 um long,
-  from tie cells that global placement had spread away from their SRAM
-  pins. The ECO moves the 40 tie cells of the SRAM inputs back beside their
-  pins (flow/sram_ties.tcl) and counts antenna nets on the kit's SRAM
-  abstract after its rounds, since the flow's own rounds, on the routing
-  copy of the SRAM, passed the same wires. signoff antenna passes.
-* Slew: repair_design in the ECO judges nets without their wires and left
-  _558_/B at 1.516 ns. Each pin that the extracted timing still puts over
-  its limit now gets a buffer halfway along its net (flow/eco_slew.tcl).
-  signoff electrical passes.
-
-R25 (runs/r25_closure_pass.rst) had already closed clock slew at typical,
-the SRAM abstract (macros, lvs), the supply cut of R23's ECO (grid, ir), the
-clock trunks, the reserved tracks, and drc.
+Release 1.1's closures (antenna and slew, run R26; clock slew, SRAM
+abstract, supply cut, trunks, reserved tracks and drc, run R25) stand.
 
 ## Open items
 
