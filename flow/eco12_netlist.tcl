@@ -132,7 +132,14 @@ foreach fields [dict get $plan net] {
   lassign $fields symbol kind name pin
   switch $kind {
     new     { set net [odb::dbNet_create $block $symbol] }
-    reg     { set net [eco_pin_net $block $name $pin $symbol] }
+    reg     {
+      set net [eco_pin_net $block $name $pin $symbol]
+      # A reset pin's net is a leaf of the reset tree, and the new flops join
+      # the tree at its root instead (R31 routed again a leaf of 201 pins)
+      if {$pin in {RESET_B SET_B}} {
+        set net [eco_buffer_source $net]
+      }
+    }
     macro   { set net [eco_pin_net $block $name $pin $symbol] }
     port    { set net [eco_port_net $block $name] }
     default { eco_fail "unknown net kind $kind" }
