@@ -486,6 +486,16 @@ runs/r26_eco_round.rst). On it were run:
   (run R27): the same ECO database bit for bit, SIGNOFF PASS with 30
   checks passed, and 0 misses in every project check
 
+Release 1.2 has no final database yet (runs R29 to R32), so every figure
+above is release 1.1's, and the views are release 1.1's. For release 1.2
+these were run: its patches applied and its model's tests; signoff run
+signoff/pma_rx_r12.toml --only lock,design,bench,coverage,mutants, which
+passed with the change's four bench runs; make crossing-hold-r11; and make
+eco12-netlist and eco12-check on release 1.1's final database (0 misses).
+Release 1.1's configuration gave SIGNOFF PASS (30 passed) again on run
+R28's database, which equals R26's, after its settings moved into
+signoff/pma_rx_common.toml.
+
 Not run: a check of the views at a chip level (no chip top exists here),
 a timing check of the models against flat timing, a density check (signoff
 leaves density out), and any check inside the SRAMs, which signoff treats as
