@@ -112,6 +112,7 @@ proc eco12_place::spread {block cells target} {
   set columns [expr {([$core xMax] - $x0) / $size}]
   set rows    [expr {([$core yMax] - $y0) / $size}]
   set room    [expr {$target * double($size) * $size}]
+  set halo    [expr {30 * $dbu}]
 
   set waiting [dict create]
   foreach inst $cells {
@@ -124,11 +125,13 @@ proc eco12_place::spread {block cells target} {
     }
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
+      # The bins along an SRAM's edges hold its pin access and count as
+      # full (R32's global route overflowed most at g_table[6]'s top edge)
       set area [expr {2.0 * $room}]
-      for {set column [expr {max(0, ([$box xMin] - $x0) / $size)}]} \
-          {$column <= min($columns - 1, ([$box xMax] - $x0) / $size)} {incr column} {
-        for {set row [expr {max(0, ([$box yMin] - $y0) / $size)}]} \
-            {$row <= min($rows - 1, ([$box yMax] - $y0) / $size)} {incr row} {
+      for {set column [expr {max(0, ([$box xMin] - $halo - $x0) / $size)}]} \
+          {$column <= min($columns - 1, ([$box xMax] + $halo - $x0) / $size)} {incr column} {
+        for {set row [expr {max(0, ([$box yMin] - $halo - $y0) / $size)}]} \
+            {$row <= min($rows - 1, ([$box yMax] + $halo - $y0) / $size)} {incr row} {
           dict set used $column,$row $area
         }
       }
