@@ -203,6 +203,11 @@ Release 1.2:
 * The netlist change copies the whole read multiplexer of the ring (625 of
   the 1,501 cone cells), since every frame register's function changes
   with the new address.
+* The new flops' scan enable joins net83, the root of the scan enable tree,
+  which is then routed again across the block; joining each at its chain
+  neighbour's net is not done.
+* flow/eco12.tcl repeats about 50 lines of flow/eco.tcl (the nets routed
+  again, the antenna rounds), since release 1.1's stage is kept as it is.
 
 Release 1.1, and release 1.2 with it:
 
