@@ -41,5 +41,6 @@ stage's corner, area is the flow's design area.
    R28    ae9edc4    ECO of release 1.1       +0.224      0           +0.070       0           0      2,373,985     r28
    R29    1efdb94    1.2 ECO, stopped         not read    not read    not read     congested   44152  not read      r29
    R30    0b10616    1.2 ECO, stopped         not read    not read    not read     congested   20585  not read      r30
-   R31    52b21ad    1.2 ECO, stopped         +0.22       0           +0.06        congested   9533   not read      r31
+   R31    52b21ad    1.2 ECO, stopped         +0.22       0           +0.06        4845        9533   not read      r31
+   R32    6ce2b0a    1.2 ECO, stopped         not read    not read    not read     1419        1755   not read      r32
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

@@ -139,8 +139,9 @@ It runs four legs side by side and prints `N passed, N failed`:
   lock,design,bench,mutants,coverage`, and `make crossing-hold-r11`, which
   must see the change's crossing test fail on release 1.1's RTL
 
-On a clean clone with an empty HOME, at commit 888f0cf, CI passed all four
-legs in 806 s on the machine's 15 cores (beside an ECO run).
+On a clean clone with an empty HOME, at commit c75b6d2, CI passed all four
+legs in 1,083 s on the machine's 15 cores, beside two ECO runs; at 888f0cf
+it took 806 s. The commits after c75b6d2 change only documents.
 
 ## Build
 
