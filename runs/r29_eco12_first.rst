@@ -67,3 +67,5 @@ Commit 0b10616:
   of more than 24 pins only in a round that would otherwise place nothing.
 
 The run that follows is R30.
+
+No layout picture is kept: the run was stopped before a routed database, and a picture of the placed cells does not tell the new cells from the released ones.

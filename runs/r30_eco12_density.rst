@@ -46,3 +46,5 @@ of its area moves to the nearest bin with room, searched ring by ring
 moves 1,571 of the 1,648 cells by 69.7 um on average and 166.5 um at most;
 a target of 70% would have moved 1,264 cells by 31.2 um. The run that
 follows is R31.
+
+No layout picture is kept: the run was stopped before a routed database, and a picture of the placed cells does not tell the new cells from the released ones.

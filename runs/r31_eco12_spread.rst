@@ -61,3 +61,5 @@ spreads the new cells to bins under 45% of their area, which on R30's
 placement moved cells 152 um on average and 388 um at most. The new flops'
 reset pins are still joined at a leaf of the reset tree, which makes it a
 net of 201 pins routed again; joining them at the tree's root is left open.
+
+No layout picture is kept: the run was stopped before a routed database, and a picture of the placed cells does not tell the new cells from the released ones.

@@ -56,3 +56,5 @@ join the reset tree at its root (the netlist check still reads 0 misses),
 and the spread counts the bins within 30 um of an SRAM as full. The new
 flops' scan enable still joins net83, the root of the scan enable tree, and
 moving it to each flop's chain neighbour is left open.
+
+No layout picture is kept: the run was stopped before a routed database, and a picture of the placed cells does not tell the new cells from the released ones.
