@@ -49,6 +49,48 @@ proc rewired_nets {block released} {
   return $nets
 }
 
+# Nets whose wire the last detailed route split at a gcell line, with the
+# truncated end inside one of their own pins, leaving out those named. The
+# next route finds such a pin in a worker that holds none of its access
+# points and stops (DRT-1231), so their wires are destroyed ahead of it.
+proc split_nets {block skip} {
+  set grid  [$block getGCellGrid]
+  set lines [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines x$x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set lines y$y 1
+  }
+  set found [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    $decoder begin $wire
+    set ends {}
+    for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        if {$extension == 0 && ([dict exists $lines x$x] || [dict exists $lines y$y])} {
+          lappend ends $x $y
+        }
+      }
+    }
+    foreach {x y} $ends {
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          dict set found [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # ----------------------------------------------------------------------------
 # Released block
 # ----------------------------------------------------------------------------
@@ -95,6 +137,34 @@ report_tns
 
 remove_fillers
 
+# repair_antennas numbers its diodes ANTENNA_<n> on from the count of such
+# cells and crashes where the number is taken (signal 11 in setDiodeLoc).
+# The change swept some of release 1.1's diodes, so the highest-numbered
+# take the numbers left free. This is done before the session's first
+# route, because the detailed router loses a cell renamed later, and
+# before the start cells are recorded, so that a renamed diode counts as a
+# start cell that did not move (the comparison with the release names it).
+set numbers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    lappend numbers $number
+  }
+}
+set numbers [lsort -integer $numbers]
+set free {}
+set index 0
+for {set number 1} {$number <= [llength $numbers]} {incr number} {
+  if {[lindex $numbers $index] == $number} {
+    incr index
+  } else {
+    lappend free $number
+  }
+}
+foreach number $free high [lrange [lreverse $numbers] 0 [expr {[llength $free] - 1}]] {
+  [$block findInst ANTENNA_$high] rename ANTENNA_$number
+  puts "eco12: diode ANTENNA_$high renamed ANTENNA_$number"
+}
+
 set start [eco12_place::record $block]
 set new {}
 foreach inst [$block getInsts] {
@@ -131,20 +201,11 @@ reserved_blockages_lift
 global_route -start_incremental
 
 eco12_place::seed $new
-eco12_place::spread $block $new 0.45
-eco12_place::legalize $block $start
 
-lassign [eco12_place::changed $block $start] moved resized removed
-if {[llength $moved] || [llength $resized] || [llength $removed]} {
-  error "eco12: placing the new cells changed [llength [concat $moved $resized $removed]] start cells"
-}
-puts "eco12: [llength $new] new cells placed, no start cell moved"
-
-# ----------------------------------------------------------------------------
-# Clocks
-# ----------------------------------------------------------------------------
-
+# The new flops choose their leaves at their seeds and move into the
+# leaf's span; the rest of the new cells are spread around them
 set flops {}
+set flop_cells {}
 set channel [open $::env(RESULTS_DIR)/new_flops.tsv]
 while {[gets $channel line] >= 0} {
   lassign [split $line \t] name master root source
@@ -161,13 +222,30 @@ while {[gets $channel line] >= 0} {
     }
   }
   lappend flops [list $name $root $source]
+  lappend flop_cells $flop
 }
 close $channel
 puts "eco12: [llength $flops] new flops"
 
 set chosen [eco12_clock::plan $block $flops]
 eco12_clock::report $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv
+set gathered [eco12_clock::gather $block $chosen]
+
+eco12_place::spread $block $start $flop_cells
+eco12_place::legalize $block $start
+
+lassign [eco12_place::changed $block $start] moved resized removed
+if {[llength $moved] || [llength $resized] || [llength $removed]} {
+  error "eco12: placing the new cells changed [llength [concat $moved $resized $removed]] start cells"
+}
+puts "eco12: [llength $new] new cells placed, no start cell moved"
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
 eco12_clock::attach $block $chosen
+eco12_clock::verify_spans $block $chosen
 set placed [eco12_place::record $block]
 
 # ----------------------------------------------------------------------------
@@ -265,47 +343,13 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
-# A wire split at a gcell line with its truncated end inside one of its own
-# pins stops the detailed router (DRT-1231), so such a net is routed again
-set grid [$block getGCellGrid]
-set lines [dict create]
-foreach x [$grid getGridX] {
-  dict set lines x$x 1
-}
-foreach y [$grid getGridY] {
-  dict set lines y$y 1
-}
-set split 0
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $nets [$net getName]]} {
-    continue
-  }
-  $decoder begin $wire
-  set ends {}
-  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y extension
-      if {$extension == 0 && ([dict exists $lines x$x] || [dict exists $lines y$y])} {
-        lappend ends $x $y
-      }
-    }
-  }
-  foreach {x y} $ends {
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]
-          && ![dict exists $nets [$net getName]]} {
-        dict set nets [$net getName] 1
-        incr split
-      }
-    }
-  }
+set split [split_nets $block $nets]
+foreach name $split {
+  dict set nets $name 1
 }
 
 puts "eco12: $rewired nets with new pins, $edited more nets of edited cells, $unrouted without a wire,\
-      $faults with router faults and $split split on a pin at a gcell line are routed again"
+      $faults with router faults and [llength $split] split on a pin at a gcell line are routed again"
 
 foreach name [dict keys $nets] {
   set wire [[$block findNet $name] getWire]
@@ -386,6 +430,11 @@ while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
   detailed_placement
   dict for {inst placement} $status {
     $inst setPlacementStatus $placement
+  }
+  foreach name [split_nets $block [dict create]] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    dict set nets $name 1
+    puts "eco12: $name split on a pin, routed again"
   }
   unmark_guides $block
   clock_trunk::restore $block

@@ -21,6 +21,8 @@ namespace eval eco12_clock {
   variable new_limit 3
   # Span of a leaf's cells that a flop may stand outside, um
   variable reach 5.0
+  # Distance outside its leaf's span that a legalized new flop may stand, um
+  variable span_limit 20.0
   # Cost of one more new flop on a leaf, of a leaf near either end of the
   # spread, and of each ns beyond the margin, um of distance
   variable crowding 30.0
@@ -335,4 +337,66 @@ proc eco12_clock::attach {block chosen} {
     [[$block findInst $name] findITerm CLK] connect [$block findNet $net]
   }
   puts "eco12_clock: [llength $chosen] new flops hung on [llength [lsort -unique [lmap entry $chosen {lindex $entry 1}]]] leaf nets"
+}
+
+# ----------------------------------------------------------------------------
+# Flops inside their leaves
+# ----------------------------------------------------------------------------
+
+# A trial of this stage outside make left new flops 50 to 100 um outside
+# their leaf's cells, and the wire to them added up to 419 ps to the
+# status load gate's leaves (clk_ring skew 0.719 ns against the 0.6 ns
+# cap) and 266 ps of clock slew at tt. Each new flop therefore moves to
+# the nearest point of its leaf's span before the new cells are spread
+# around it, and the data wire that this adds is counted.
+proc eco12_clock::gather {block chosen} {
+  variable leaves
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set added 0.0
+  set farthest 0.0
+  foreach entry $chosen {
+    lassign $entry name net
+    set inst [$block findInst $name]
+    lassign [center $inst] x y
+    lassign [dict get $leaves $net span] x0 y0 x1 y1
+    set nx [expr {min(max($x, $x0), $x1)}]
+    set ny [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {double(abs($nx - $x) + abs($ny - $y)) / $dbu}]
+    if {$distance > 0} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$nx - [$master getWidth] / 2}] [expr {$ny - [$master getHeight] / 2}]
+      incr moved
+      set added [expr {$added + $distance}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  puts [format "eco12_clock: %d of %d new flops moved into their leaf's span, %.0f um in all, farthest %.0f um" \
+          $moved [llength $chosen] $added $farthest]
+  return $added
+}
+
+# Fails where a legalized new flop stands further than the limit outside
+# its leaf's span, and gives the farthest distance in um
+proc eco12_clock::verify_spans {block chosen} {
+  variable leaves
+  variable span_limit
+  set dbu [$block getDbUnitsPerMicron]
+  set farthest 0.0
+  set outside {}
+  foreach entry $chosen {
+    lassign $entry name net
+    lassign [center [$block findInst $name]] x y
+    lassign [dict get $leaves $net span] x0 y0 x1 y1
+    set distance [expr {(max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $span_limit} {
+      lappend outside [format "%s %.1f um outside %s" $name $distance $net]
+    }
+  }
+  puts [format "eco12_clock: farthest new flop %.1f um outside its leaf's span (limit %.1f um)" $farthest $span_limit]
+  if {[llength $outside]} {
+    error "eco12_clock: [llength $outside] new flops outside their leaf's span: [lrange $outside 0 4]"
+  }
+  return $farthest
 }

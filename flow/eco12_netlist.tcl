@@ -323,6 +323,58 @@ foreach record $swept_cells {
 close $channel
 
 # ----------------------------------------------------------------------------
+# Module instances
+# ----------------------------------------------------------------------------
+
+# The released database keeps the synthesized hierarchy as module
+# instances, and the timer finds a cell or net of a SPEF by that hierarchy.
+# A new flop whose path names a module instance that the database lacks
+# (u_link_quality) lost its parasitics when a SPEF was read back (1,631
+# warnings on the first routed change), so the instance is created, with
+# the module name of the new netlist, and the flop joins its module.
+set netlist_modules [dict create]
+set channel [open $::env(ECO12_NETLIST)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^module \\(\S+)} $line -> module_name] && [regexp {\$[^.]+\.(.+)$} $module_name -> path]} {
+    dict set netlist_modules $path $module_name
+  }
+}
+close $channel
+
+set created_modules 0
+set placed_in_modules 0
+foreach fields [dict get $plan flop] {
+  set name [lindex $fields 0]
+  set components [split $name /]
+  if {[llength $components] < 2} {
+    continue
+  }
+  set module [$block getTopModule]
+  set path {}
+  foreach component [lrange $components 0 end-1] {
+    lappend path [string map {\\ {}} $component]
+    set child [$module findModInst $component]
+    if {$child eq "NULL"} {
+      set dotted [join $path .]
+      if {![dict exists $netlist_modules $dotted]} {
+        eco_fail "the new netlist has no module for $dotted"
+      }
+      set master [odb::dbModule_create $block [dict get $netlist_modules $dotted]]
+      if {$master eq "NULL"} {
+        eco_fail "could not create module [dict get $netlist_modules $dotted]"
+      }
+      set child [odb::dbModInst_create $module $master $component]
+      puts "eco12_netlist: module instance [join $path /] created ([dict get $netlist_modules $dotted])"
+      incr created_modules
+    }
+    set module [$child getMaster]
+  }
+  $module addInst [$block findInst $name]
+  incr placed_in_modules
+}
+puts "eco12_netlist: $created_modules module instances created, $placed_in_modules new flops in their modules"
+
+# ----------------------------------------------------------------------------
 # Netlist checks
 # ----------------------------------------------------------------------------
 

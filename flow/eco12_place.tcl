@@ -98,94 +98,31 @@ proc eco12_place::seed {cells} {
 
 # Seeded at their centroids, R30's new cells filled 40 um bins beside the
 # detector to 88 to 99% of their area, and its detailed route began with
-# over 20,000 faults. Each new cell whose 20 um bin would pass the target
-# moves to the nearest bin with room, searched ring by ring, before it is
-# legalized. At 60% (R31) the route still began with 32,683 faults, and a
-# full global route of that placement overflowed in the middle of the band
-# where the new cells stood.
-proc eco12_place::spread {block cells target} {
-  set dbu  [$block getDbUnitsPerMicron]
-  set size [expr {20 * $dbu}]
-  set core [$block getCoreArea]
-  set x0   [$core xMin]
-  set y0   [$core yMin]
-  set columns [expr {([$core xMax] - $x0) / $size}]
-  set rows    [expr {([$core yMax] - $y0) / $size}]
-  set room    [expr {$target * double($size) * $size}]
-  set halo    [expr {30 * $dbu}]
-
-  set waiting [dict create]
-  foreach inst $cells {
-    dict set waiting $inst 1
-  }
-  set used [dict create]
+# over 20,000 faults. Moved bin by bin to 20 um bins under a target share
+# of their area, R31 (60%) began with 32,683 and R32 (45%) with 23,965,
+# still 1,755 after eight passes. A global placement of the new cells
+# alone, from their seeds, with every start cell and the cells named in
+# keep LOCKED, spreads them to the block's placement density instead; in a
+# trial of this stage outside make its route began with 8,259 faults and
+# ended with none after 14 passes.
+proc eco12_place::spread {block recorded keep} {
+  set locked {}
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [dict exists $waiting $inst]} {
-      continue
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $recorded [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-      # The bins along an SRAM's edges hold its pin access and count as
-      # full (R32's global route overflowed most at g_table[6]'s top edge)
-      set area [expr {2.0 * $room}]
-      for {set column [expr {max(0, ([$box xMin] - $halo - $x0) / $size)}]} \
-          {$column <= min($columns - 1, ([$box xMax] + $halo - $x0) / $size)} {incr column} {
-        for {set row [expr {max(0, ([$box yMin] - $halo - $y0) / $size)}]} \
-            {$row <= min($rows - 1, ([$box yMax] + $halo - $y0) / $size)} {incr row} {
-          dict set used $column,$row $area
-        }
-      }
-      continue
-    }
-    set key [expr {([$box xMin] - $x0) / $size}],[expr {([$box yMin] - $y0) / $size}]
-    if {![dict exists $used $key]} {
-      dict set used $key 0.0
-    }
-    dict set used $key [expr {[dict get $used $key] + double([$box getDX]) * [$box getDY]}]
   }
-
-  set moved 0
-  foreach inst $cells {
-    set box  [$inst getBBox]
-    set area [expr {double([$box getDX]) * [$box getDY]}]
-    set home_column [expr {min($columns - 1, max(0, ([$box xMin] - $x0) / $size))}]
-    set home_row    [expr {min($rows - 1, max(0, ([$box yMin] - $y0) / $size))}]
-    set found {}
-    for {set ring 0} {$ring < 40 && $found eq {}} {incr ring} {
-      set best {}
-      for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
-        for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
-          if {max(abs($column - $home_column), abs($row - $home_row)) != $ring
-              || $column < 0 || $row < 0 || $column >= $columns || $row >= $rows} {
-            continue
-          }
-          set filled [expr {[dict exists $used $column,$row] ? [dict get $used $column,$row] : 0.0}]
-          if {$filled + $area <= $room} {
-            set distance [expr {hypot($column - $home_column, $row - $home_row)}]
-            if {$best eq {} || $distance < [lindex $best 0]} {
-              set best [list $distance $column $row]
-            }
-          }
-        }
-      }
-      if {$best ne {}} {
-        set found [lrange $best 1 2]
-      }
+  foreach inst $keep {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    if {$found eq {}} {
-      error "eco12_place: no 20 um bin within 800 um of [$inst getName] has room"
-    }
-    lassign $found column row
-    if {$column != $home_column || $row != $home_row} {
-      $inst setLocation [expr {$x0 + $column * $size + $size / 2}] [expr {$y0 + $row * $size + $size / 2}]
-      incr moved
-    }
-    if {![dict exists $used $column,$row]} {
-      dict set used $column,$row 0.0
-    }
-    dict set used $column,$row [expr {[dict get $used $column,$row] + $area}]
   }
-  puts "eco12_place: $moved of [llength $cells] new cells moved to a bin under [expr {round($target * 100)}]% of its area"
+  global_placement -skip_initial_place -skip_io -density $::env(PLACE_DENSITY)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Legalizes with every cell that is still as recorded LOCKED, so that only

@@ -90,8 +90,8 @@ $(R12_CHANGE)/plan.tsv: $(R12_OLD) $(R12_NETLIST) $(ROOT)/flow/eco12_netlist.py 
 	python3 $(ROOT)/flow/eco12_netlist.py derive --old $(R12_OLD) --new $(R12_NETLIST) \
 	  --out $(R12_CHANGE) $(R12_LIBERTY)
 
-$(R12_CHANGE)/r12_1_netlist.odb: $(R12_CHANGE)/plan.tsv $(R12_START) $(ROOT)/flow/eco12_netlist.tcl
-	ECO12_DIR=$(R12_CHANGE) ECO12_IN_DB=$(R12_START) \
+$(R12_CHANGE)/r12_1_netlist.odb: $(R12_CHANGE)/plan.tsv $(R12_START) $(R12_NETLIST) $(ROOT)/flow/eco12_netlist.tcl
+	ECO12_DIR=$(R12_CHANGE) ECO12_IN_DB=$(R12_START) ECO12_NETLIST=$(R12_NETLIST) \
 	  openroad -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco12_netlist.tcl 2>&1 | tee $(R12_CHANGE)/eco12_netlist.log
 
 # The derivation writes the new flops' list beside the plan
