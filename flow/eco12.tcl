@@ -202,10 +202,22 @@ global_route -start_incremental
 
 eco12_place::seed $new
 
-# The new flops choose their leaves at their seeds and move into the
-# leaf's span; the rest of the new cells are spread around them
+eco12_place::spread $block $start
+eco12_place::legalize $block $start
+
+lassign [eco12_place::changed $block $start] moved resized removed
+if {[llength $moved] || [llength $resized] || [llength $removed]} {
+  error "eco12: placing the new cells changed [llength [concat $moved $resized $removed]] start cells"
+}
+puts "eco12: [llength $new] new cells placed, no start cell moved"
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Each new flop takes a leaf within reach of where it stands, or moves to
+# a farther leaf and is legalized there alone
 set flops {}
-set flop_cells {}
 set channel [open $::env(RESULTS_DIR)/new_flops.tsv]
 while {[gets $channel line] >= 0} {
   lassign [split $line \t] name master root source
@@ -222,30 +234,17 @@ while {[gets $channel line] >= 0} {
     }
   }
   lappend flops [list $name $root $source]
-  lappend flop_cells $flop
 }
 close $channel
 puts "eco12: [llength $flops] new flops"
 
 set chosen [eco12_clock::plan $block $flops]
 eco12_clock::report $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv
+set placed [eco12_place::record $block]
 set gathered [eco12_clock::gather $block $chosen]
-
-eco12_place::spread $block $start $flop_cells
-eco12_place::legalize $block $start
-
-lassign [eco12_place::changed $block $start] moved resized removed
-if {[llength $moved] || [llength $resized] || [llength $removed]} {
-  error "eco12: placing the new cells changed [llength [concat $moved $resized $removed]] start cells"
-}
-puts "eco12: [llength $new] new cells placed, no start cell moved"
-
-# ----------------------------------------------------------------------------
-# Clocks
-# ----------------------------------------------------------------------------
-
+eco12_place::legalize $block $placed
 eco12_clock::attach $block $chosen
-eco12_clock::verify_spans $block $chosen
+eco12_clock::verify_spans $block $chosen $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv
 set placed [eco12_place::record $block]
 
 # ----------------------------------------------------------------------------
@@ -257,6 +256,7 @@ eco12_scan::verify $block
 eco12_scan::stitch $block $flops
 eco12_scan::summary
 eco12_scan::write_order $::env(RESULTS_DIR)/scan_chains.tsv
+eco12_scan::join_enable $block [lmap entry $flops {lindex $entry 0}] $start
 
 eco12_place::legalize $block $placed
 write_db $::env(RESULTS_DIR)/6_0_eco12_placed.odb

@@ -101,20 +101,14 @@ proc eco12_place::seed {cells} {
 # over 20,000 faults. Moved bin by bin to 20 um bins under a target share
 # of their area, R31 (60%) began with 32,683 and R32 (45%) with 23,965,
 # still 1,755 after eight passes. A global placement of the new cells
-# alone, from their seeds, with every start cell and the cells named in
-# keep LOCKED, spreads them to the block's placement density instead; in a
-# trial of this stage outside make its route began with 8,259 faults and
-# ended with none after 14 passes.
-proc eco12_place::spread {block recorded keep} {
+# alone, from their seeds, with every start cell LOCKED, spreads them to
+# the block's placement density instead; in a trial of this stage outside
+# make its route began with 8,259 faults and ended with none after 14
+# passes.
+proc eco12_place::spread {block recorded} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $recorded [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach inst $keep {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -419,3 +419,92 @@ proc eco12_scan::summary {} {
     error "eco12_scan: chain lengths differ by more than one flop"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# Net at the start of a buffer chain above a net
+proc eco12_scan::buffer_source {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {__(clk)?buf_\d+$|__bufbuf_|__dlygate|__clkdlybuf|__dlymetal} \
+                                   [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The change's netlist joins each new flop's scan enable at the root of
+# the released scan-enable tree (net83), whose 145 new loads then spread
+# over the block; R32's congested gcells held net83 in 33. Each new flop
+# takes instead the scan-enable net of the nearest released scan flop whose
+# net leads to the same root through buffers alone, so that the signal is
+# the same, and the repair sizes the leaf nets it joins.
+proc eco12_scan::join_enable {block flops recorded} {
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $recorded [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend candidates [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+  }
+  set joined 0
+  set distances {}
+  set nets [dict create]
+  set roots [dict create]
+  foreach name $flops {
+    set inst [$block findInst $name]
+    set term [$inst findITerm SCE]
+    set root [$term getNet]
+    if {$root eq "NULL"} {
+      error "eco12_scan: new flop $name has no scan enable"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked [lsort -real -index 0 [lmap candidate $candidates {
+      lassign $candidate cx cy net
+      list [expr {abs($cx - $x) + abs($cy - $y)}] $net
+    }]]
+    set found {}
+    foreach entry [lrange $ranked 0 19] {
+      lassign $entry distance net
+      if {![dict exists $roots $net]} {
+        dict set roots $net [buffer_source $net]
+      }
+      if {[dict get $roots $net] eq [buffer_source $root]} {
+        set found $entry
+        break
+      }
+    }
+    if {$found eq {}} {
+      puts "eco12_scan: $name keeps its scan enable [$root getName]: no near released flop shares its root"
+      continue
+    }
+    lassign $found distance net
+    if {$net ne $root} {
+      $term disconnect
+      $term connect $net
+      incr joined
+      lappend distances [expr {$distance / double($dbu)}]
+      dict set nets [$net getName] 1
+    }
+  }
+  set mean [expr {[llength $distances] ? [tcl::mathop::+ {*}$distances] / [llength $distances] : 0}]
+  puts [format "eco12_scan: %d of %d new flops take the scan enable of a released neighbour, on %d leaf nets, %.1f um away on average" \
+          $joined [llength $flops] [dict size $nets] $mean]
+  return $joined
+}
