@@ -811,7 +811,12 @@ driving nothing are removed.
 
 The ECO stage then places the new cells beside the logic that they connect,
 with every start cell locked and the chip's padding and dont-use list
-applied, hangs the new flops on existing clock leaves (section 8.3),
+applied: each new cell is seeded at the mean of its placed neighbours,
+round by round, and a global placement of the new cells alone spreads them
+to the block's placement density of 0.55 (seeded cells packed into the
+free sites gave 44,152 route faults in R29; moved to bins under 45% of
+their area, 1,755 after eight passes in R32). It hangs the new flops on
+existing clock leaves (section 8.3),
 stitches them into the scan chains (section 8.4), repairs the new nets,
 routes the changed nets with the clock trunks held, and ends as release
 1.1's ECO stage does: antenna rounds, the SRAM master restored, fill, and
@@ -828,8 +833,21 @@ it misses the 150 ps clock-pin slew, and behind a clkbuf_16 leaf it adds
 arrival and 3.7 ns of insertion on a late one. The quality register
 therefore loads through a data enable. Each new flop hangs on an existing
 leaf net of its own tree whose released arrival lies well inside the
-spread, within the leaf's span, and adds about 5 ps at ss to that leaf. The
-snapshot bits join the loads of the existing snapshot and load gates.
+spread. The snapshot bits join the loads of the existing snapshot and load
+gates.
+
+The leaf is chosen once the new cells are placed: a leaf whose span (its
+buffer and flops) lies within 20 um of the flop first, a farther one only
+where none can take it, and the flop then moves to that leaf and is
+legalized alone. The released cells fill most leaves' spans, so a new flop
+can stand outside: R33 placed 42 of the 145 inside their leaf's span and 7
+more than 50 um outside it. The plan expects each new flop to add 5 ps at
+ss to its leaf, and 1 ps for each um that it stands outside the span (in a
+trial of the stage outside make, with flops 50 to 100 um outside their
+leaves, two or three new flops added 0.08 to 0.42 ns to each leaf of the
+status load gate and took clk_ring's skew to 0.719 ns),
+and keeps every leaf's expected arrival 10 ps inside both caps, checked
+again once the flops are legalized.
 
 8.4 Scan
 --------
@@ -837,3 +855,7 @@ snapshot bits join the loads of the existing snapshot and load gates.
 Every new flop is a scan flop in one of the 12 chains, which stay within
 one flop of each other. A new flop is inserted beside a near chain flop of
 its own tree, and a lockup latch is added where a chain changes tree.
+Each new flop takes the scan enable of the nearest released scan flop whose
+enable net leads to the same root through buffers alone, so that it joins
+a leaf of the scan-enable tree and not its root (R33: 145 flops on 33 leaf
+nets, 9.0 um away on average).

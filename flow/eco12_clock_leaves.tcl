@@ -11,9 +11,9 @@ namespace eval eco12_clock {
   # Arrival added to every sink of a leaf by one more flop, ns at ss
   variable load_step 0.005
   # and by each um of a new flop's distance outside the leaf's span: in a
-  # trial of this stage outside make, three flops about 50 um out added
-  # about 0.1 ns to the status load gate's leaves, and three about 100 um
-  # out 0.419 ns
+  # trial of this stage outside make, with flops 50 to 100 um outside their
+  # leaves, two or three new flops added 0.08 to 0.42 ns to each leaf of
+  # the status load gate
   variable wire_step 0.001
   # Distance kept from the released earliest and latest arrival, ns
   variable margin 0.10

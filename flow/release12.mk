@@ -145,17 +145,50 @@ $(R12_ECO)/6_final.odb: $(R12_CHANGE)/r12_1_netlist.odb $(R12_CHANGE)/new_flops.
 	$(ORFS) FLOW_VARIANT=eco12 RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(ORFS) FLOW_VARIANT=eco12 ECO_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco/6_0_eco_drc.rpt \
 	  RUN_SCRIPT=$(ROOT)/flow/eco12.tcl RUN_LOG_NAME_STEM=6_0_eco12 run
-	cp $(R12_ECO)/6_1_fill.sdc $(R12_ECO)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco12 do-6_report do-gds
+	$(call r12_finish,eco12)
+
+# The final report, GDS and each mode's slack and clock leaves of a variant
+define r12_finish
+	cp $(call RESULTS,$(1))/6_1_fill.sdc $(call RESULTS,$(1))/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 	for mode in $(R12_MODES); do \
-	  TIMING_DB=$(R12_ECO)/6_final.odb TIMING_SPEF=$(R12_ECO)/6_2_eco12 TIMING_MODE=$$mode \
+	  TIMING_DB=$(call RESULTS,$(1))/6_final.odb TIMING_SPEF=$(call RESULTS,$(1))/6_2_eco12 TIMING_MODE=$$mode \
 	  TIMING_LEAVES=$(R12_ECO)/6_0_eco12_leaves.tsv \
 	    openroad -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco12_timing.tcl \
-	    2>&1 | tee $(call LOGS,eco12)/6_2_timing_$$mode.log || exit 1; \
+	    2>&1 | tee $(call LOGS,$(1))/6_2_timing_$$mode.log || exit 1; \
 	done
+endef
 
 eco12: $(R12_ECO)/6_final.odb
 
-.PHONY: eco12
+# The router faults that the ECO stage's last route leaves are fixed on its
+# filled database in a variant of their own (flow/eco12_fix.tcl), which is
+# release 1.2's final database
+R12_FIX = $(call RESULTS,eco12fix)
 
-R12_FINAL = $(R12_ECO)/6_final.odb
+$(R12_FIX)/6_final.odb: $(R12_ECO)/6_final.odb $(ROOT)/flow/eco12_fix.tcl $(ROOT)/flow/eco12_place.tcl \
+                        $(ROOT)/flow/eco12_clock_leaves.tcl $(ROOT)/flow/eco12_timing.tcl
+	rm -rf $(call VARIANT,eco12fix)
+	mkdir -p $(call VARIANT,eco12fix)
+	cp $(R12_ECO)/6_1_fill.odb $(R12_FIX)/6_0_fix_in.odb
+	cp $(R12_ECO)/6_1_fill.sdc $(R12_FIX)/6_0_fix_in.sdc
+	cp $(R12_ECO)/6_final.spef $(R12_FIX)/6_0_fix_in.spef
+	for corner in slow fast; do cp $(R12_ECO)/6_2_eco12_$$corner.spef $(R12_FIX)/6_0_fix_in_$$corner.spef; done
+	cp $(R12_ECO)/6_0_eco_in.odb $(R12_ECO)/5_2_trunks.wires $(R12_ECO)/1_synth.sdc $(R12_ECO)/5_route.sdc \
+	   $(R12_ECO)/scan_chains.tsv $(R12_ECO)/6_0_eco12_leaves.tsv $(R12_FIX)/
+	$(ORFS) FLOW_VARIANT=eco12fix FIX_LEAF_RISE=0.15 FIX_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco12/6_0_eco12_drc.rpt \
+	  RUN_SCRIPT=$(ROOT)/flow/eco12_fix.tcl RUN_LOG_NAME_STEM=6_0_eco12_fix run
+	$(call r12_finish,eco12fix)
+
+eco12-fix: $(R12_FIX)/6_final.odb
+
+# The [frozen] table of the change's sign-off, from the build's own lists
+r12-frozen: $(R12_ECO)/6_final.odb
+	python3 $(ROOT)/flow/r12_frozen.py --swept $(R12_CHANGE)/swept.tsv --flops $(R12_ECO)/new_flops.tsv \
+	  --chains $(R12_ECO)/scan_chains.tsv --released-chains $(call RESULTS,eco)/scan_chains.tsv \
+	  --out $(ROOT)/signoff/pma_rx_r12_frozen.toml
+	git -C $(ROOT) diff --exit-code signoff/pma_rx_r12_frozen.toml
+
+.PHONY: eco12 eco12-fix r12-frozen
+
+R12_FINAL = $(R12_FIX)/6_final.odb

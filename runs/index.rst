@@ -43,4 +43,5 @@ stage's corner, area is the flow's design area.
    R30    0b10616    1.2 ECO, stopped         not read    not read    not read     congested   20585  not read      r30
    R31    52b21ad    1.2 ECO, stopped         +0.22       0           +0.06        4845        9533   not read      r31
    R32    6ce2b0a    1.2 ECO, stopped         not read    not read    not read     1419        1755   not read      r32
+   R33    881e3e3    1.2 ECO, GDS             -0.741      not read    +0.024       congested   18     2,383,573     r33
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

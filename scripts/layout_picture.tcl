@@ -2,6 +2,11 @@
 # layout_picture.tcl    Layout picture of a pma_rx database
 # ============================================================================
 
+# PICTURE_ODB=... PICTURE_PNG=... PICTURE_WIDTH=1600 \
+#   QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_picture.tcl
+# PICTURE_HIGHLIGHT, where set, holds glob patterns of instance names that
+# are drawn highlighted (an ECO's new cells, say), over the cells alone.
+
 read_db $::env(PICTURE_ODB)
 
 # Resolution in microns a pixel, for the width asked
@@ -21,6 +26,14 @@ proc save_picture {resolution} {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    # Cells only, so that the highlighted ones show
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
 
   save_image -resolution $resolution $::env(PICTURE_PNG)
 }

@@ -2,7 +2,8 @@
 # pma_rx_r12.toml    Sign-off configuration of the release 1.2 ECO
 # ============================================================================
 
-include = ["signoff/pma_rx.limits.toml", "signoff/power_sources.toml", "signoff/pma_rx_common.toml"]
+include = ["signoff/pma_rx.limits.toml", "signoff/power_sources.toml", "signoff/pma_rx_common.toml",
+           "signoff/pma_rx_r12_frozen.toml"]
 name    = "pma_rx-r12"
 design  = "eco/design.json"
 patience = 4
@@ -10,18 +11,15 @@ patience = 4
 # The patched RTL's synthesized netlist, and the ECO stage's database
 [files]
 synth = "build/pma_rx/flow/results/sky130hd/pma_rx/r12/1_2_yosys.v"
-odb   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12/6_final.odb"
-gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12/6_final.gds"
+odb   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12fix/6_final.odb"
+gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12fix/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Start of the change
 # ----------------------------------------------------------------------------
 
-[frozen]
-start  = "build/pma_rx/flow/results/sky130hd/pma_rx/eco/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.2 is a functional ECO on release 1.1's final database"
+# [frozen] is in signoff/pma_rx_r12_frozen.toml, which make r12-frozen
+# writes from the build's lists of swept cells, new flops and chains
 
 # The change's own targets: no start cell moved, and at most twice the
 # cells that the patch synthesizes to (1,501 copied cone cells and 145 new

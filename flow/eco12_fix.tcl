@@ -1,0 +1,401 @@
+# ============================================================================
+# eco12_fix.tcl    Router faults left by the release 1.2 ECO stage, fixed
+# ============================================================================
+
+# The ECO stage's last detailed route can end with faults where a new cell
+# stands so close to a released one that the router finds no access to
+# both (R33: a cluster of met1 shorts between a new net and a clock leaf).
+# And its repair, before the route, saw no wire on the new nets: in R33 a
+# nand2_2 and an inv_1 of the quality unit drove 34 and 31 loads through
+# 0.23 and 0.21 pF with 1.9 and 2.5 ns of slew, and the window sum missed
+# setup by 0.74 ns at ss once routed and extracted.
+#
+# This stage reads the stage's filled database with its extraction at each
+# corner, repairs the nets of the new cells alone (every released cell and
+# net dont_touch), gives every new cell beside a fault room of its own
+# (placement padding of two sites each side, every other cell locked),
+# routes again the nets of the faults and of the edited cells, with the
+# clock trunks held, and ends as the ECO stage does.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_fix_in.odb 6_0_fix_in.sdc
+
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(PMA_RX_ROOT)/flow/reserved_blockages.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set started [clock seconds]
+
+source $::env(PMA_RX_ROOT)/flow/clock_trunk_hold.tcl
+source $::env(PMA_RX_ROOT)/flow/sram_pin_access.tcl
+source $::env(PMA_RX_ROOT)/flow/eco12_place.tcl
+
+clock_trunk::load $::env(RESULTS_DIR)/5_2_trunks.wires
+
+# Cells of release 1.1's final database, which stay where they are
+set released [odb::dbDatabase_create]
+odb::read_db $released $::env(RESULTS_DIR)/6_0_eco_in.odb
+set released_cells [dict create]
+foreach inst [[[$released getChip] getBlock] getInsts] {
+  dict set released_cells [$inst getName] 1
+}
+odb::dbDatabase_destroy $released
+
+# ----------------------------------------------------------------------------
+# Faults of the stage's last route
+# ----------------------------------------------------------------------------
+
+proc read_faults {path} {
+  set faults {}
+  set channel [open $path]
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend nets [string map {\\ {}} [string range $source 4 end]]
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend faults [list $type $nets $x0 $y0 $x1 $y1 $layer]
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      error "eco12_fix: line of $path not read: $line"
+    }
+  }
+  close $channel
+  return $faults
+}
+
+set faults [read_faults $::env(FIX_DRC_REPORT)]
+puts "eco12_fix: [llength $faults] faults in the stage's last route"
+
+# The leaves are judged on the stage's nominal extraction, which its own
+# timing step and the plan's released arrivals read too; the corner
+# extractions, read after it, replace it for the repair
+read_spef $::env(RESULTS_DIR)/6_0_fix_in.spef
+sta::worst_slack_cmd max
+source $::env(PMA_RX_ROOT)/flow/eco12_clock_leaves.tcl
+set leaf_arrivals [dict create]
+set channel [open $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv]
+while {[gets $channel line] >= 0} {
+  set leaf [lindex [split $line \t] 0]
+  if {$leaf eq "leaf" || $leaf eq ""} {
+    continue
+  }
+  set net [$block findNet $leaf]
+  if {$net eq "NULL"} {
+    error "eco12_fix: no leaf net $leaf"
+  }
+  set now {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set time [eco12_clock::latest [eco12_clock::sta_pin $iterm] slow]
+      if {$time ne "" && ($now eq "" || $time > $now)} {
+        set now $time
+      }
+    }
+  }
+  if {$now eq ""} {
+    error "eco12_fix: leaf $leaf has no arrival at ss"
+  }
+  dict set leaf_arrivals $leaf $now
+}
+close $channel
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_fix_in_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+remove_fillers
+set start [eco12_place::record $block]
+
+# New cells within 2 um of a fault
+set movers [dict create]
+set nets [dict create]
+foreach fault $faults {
+  lassign $fault type names x0 y0 x1 y1 layer
+  foreach name $names {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set nets $name 1
+    }
+  }
+  set box [list [expr {round(($x0 - 2) * $dbu)}] [expr {round(($y0 - 2) * $dbu)}] \
+                [expr {round(($x1 + 2) * $dbu)}] [expr {round(($y1 + 2) * $dbu)}]]
+  foreach inst [$block getInsts] {
+    if {[dict exists $released_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] >= [lindex $box 0] && [$cell xMin] <= [lindex $box 2] &&
+        [$cell yMax] >= [lindex $box 1] && [$cell yMin] <= [lindex $box 3]} {
+      dict set movers [$inst getName] $inst
+    }
+  }
+}
+puts "eco12_fix: [dict size $movers] new cells beside the faults: [lrange [dict keys $movers] 0 19]"
+puts "eco12_fix: [dict size $nets] nets of the faults: [lrange [dict keys $nets] 0 19]"
+
+# ----------------------------------------------------------------------------
+# Leaves that the new flops made late
+# ----------------------------------------------------------------------------
+
+# In R33 the global route took a leaf of the status load gate round the
+# crowded region to its three new flops, 85 to 135 um out, at seven times
+# its released length, and the leaf came 0.42 ns later (clk_ring skew
+# 0.716 ns against the 0.6 ns cap). A leaf whose latest arrival at ss now
+# lies more than FIX_LEAF_RISE after its released one gives its new flops
+# to a new leaf buffer of the same master, fed from the same trunk and
+# placed among them; the leaf itself goes back to its released sinks. The
+# trunk, whose pins change, is routed again by the trunk pass.
+set splits {}
+set channel [open $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] leaf buffer source sinks added driven earliest latest expected flops
+  if {$leaf eq "leaf" || $leaf eq ""} {
+    continue
+  }
+  set now [dict get $leaf_arrivals $leaf]
+  set rise [expr {$now - $latest}]
+  if {$rise > $::env(FIX_LEAF_RISE)} {
+    puts [format "eco12_fix: leaf %s at %.3f ns, %.3f ns after its released %.3f ns, gives %d new flops to a new leaf" \
+            $leaf $now $rise $latest [llength [split $flops ,]]]
+    lappend splits [list $leaf $buffer [split $flops ,]]
+  }
+}
+close $channel
+
+set leaf_buffers {}
+set split_trunks [dict create]
+set index 0
+set core [$block getCoreArea]
+foreach entry $splits {
+  lassign $entry leaf buffer flops
+  set driver [$block findInst $buffer]
+  set trunk  [[$driver findITerm A] getNet]
+  set name   eco12_fix_leaf_[incr index]
+  set cell   [odb::dbInst_create $block [$driver getMaster] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $trunk
+  [$cell findITerm X] connect $net
+  set xs {}
+  set ys {}
+  foreach flop_name $flops {
+    set flop [$block findInst $flop_name]
+    if {$flop eq "NULL" || [[[$flop findITerm CLK] getNet] getName] ne $leaf} {
+      error "eco12_fix: new flop $flop_name is not on leaf $leaf"
+    }
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $net
+    lassign [eco12_clock::center $flop] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $cell setLocation [$core xMin] [$core yMin]
+  $cell setPlacementStatus PLACED
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lappend leaf_buffers [list $cell $x $y]
+  dict set split_trunks [$trunk getName] 1
+  dict set nets $leaf 1
+  puts "eco12_fix: $name ([[$driver getMaster] getName]) on trunk [$trunk getName] drives [llength $flops] new flops from $leaf"
+}
+
+# ----------------------------------------------------------------------------
+# Repair of the new cells' nets
+# ----------------------------------------------------------------------------
+
+reserved_blockages_lift
+global_route -start_incremental
+
+# The new leaf buffers waited at the core's corner until the incremental
+# route had started
+foreach entry $leaf_buffers {
+  lassign $entry cell x y
+  set master [$cell getMaster]
+  $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+
+set held_cells {}
+set held_nets {}
+set repaired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  # Only a net whose every load (diodes aside) is on a new cell is
+  # repaired, its driver released or new (a frame register drove 453 fF of
+  # the copied read multiplexer in R33): on a net that also reaches
+  # released loads, repair_design stops at one that it may not buffer
+  # (RSZ-3006 on ring_rst_n)
+  set new_pin [expr {[llength [$net getBTerms]] == 0}]
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  set macro 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[dict exists $released_cells [[$iterm getInst] getName]] && [$master getType] ne "CORE_ANTENNACELL"
+        && ![$iterm isOutputSignal]} {
+      set new_pin 0
+    }
+    if {[[$iterm getMTerm] getName] in {CLK GCLK} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+    if {[$master isBlock]} {
+      set macro 1
+    }
+  }
+  # A net of an SRAM pin keeps the release's buffering, as in the stage
+  set clock [expr {$clock || $macro}]
+  if {$new_pin && !$clock} {
+    incr repaired
+    continue
+  }
+  set found [sta::find_net [$net getName]]
+  if {$found eq "NULL"} {
+    error "eco12_fix: net [$net getName] not found by the timer"
+  }
+  lappend held_nets $found
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $released_cells [$inst getName]]} {
+    lappend held_cells [sta::find_instance [$inst getName]]
+  }
+}
+foreach entry $leaf_buffers {
+  lappend held_cells [sta::find_instance [[lindex $entry 0] getName]]
+}
+puts "eco12_fix: repair on $repaired nets of new cells, [llength $held_nets] nets and [llength $held_cells] released cells held"
+set_dont_touch $held_nets
+set_dont_touch $held_cells
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch $held_cells
+unset_dont_touch $held_nets
+report_worst_slack -max
+report_worst_slack -min
+
+eco12_place::legalize $block $start
+lassign [eco12_place::changed $block $start] moved resized removed
+foreach name [concat $moved $resized $removed] {
+  if {[dict exists $released_cells $name]} {
+    error "eco12_fix: the repair edited released cell $name"
+  }
+}
+set edited [concat $moved $resized]
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]]} {
+    lappend edited [$inst getName]
+  }
+}
+foreach name $edited {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+puts "eco12_fix: the repair added [expr {[llength $edited] - [llength $moved] - [llength $resized]}] cells,\
+      resized [llength $resized] and moved [llength $moved] new cells, removed [llength $removed]"
+set start [eco12_place::record $block]
+
+# ----------------------------------------------------------------------------
+# Room for the new cells beside the faults
+# ----------------------------------------------------------------------------
+
+if {[dict size $movers]} {
+  set padded [lmap name [dict keys $movers] {sta::find_instance $name}]
+  set_placement_padding -instances $padded -left 2 -right 2
+  eco12_place::legalize $block [dict remove $start {*}[dict keys $movers]]
+  set_placement_padding -instances $padded -left 0 -right 0
+}
+check_placement -verbose
+
+lassign [eco12_place::changed $block $start] moved resized removed
+foreach name $moved {
+  if {[dict exists $released_cells $name]} {
+    error "eco12_fix: released cell $name moved"
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+puts "eco12_fix: [llength $moved] new cells moved, [llength $resized] resized, [llength $removed] removed"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set trunks [dict create]
+foreach name [dict keys $::clock_trunk::held] {
+  dict set trunks $name 1
+}
+foreach name [dict keys $nets] {
+  if {[dict exists $trunks $name] && ![dict exists $split_trunks $name]} {
+    puts "eco12_fix: trunk $name is held, not routed again"
+    dict unset nets $name
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco12_fix: [dict size $nets] nets routed again"
+
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
+reserved_blockages_restore
+sram_pin_access::swap_to_access
+clock_trunk::restore $block
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco12_fix_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+set antennas [check_antennas]
+puts "eco12_fix: $antennas nets break an antenna rule on the SRAM routing copy"
+sram_pin_access::swap_to_kit
+set kit_antennas [check_antennas]
+sram_pin_access::swap_to_access
+puts "eco12_fix: $kit_antennas nets break an antenna rule on the kit's SRAM abstract"
+clock_trunk::verify $block
+
+# ----------------------------------------------------------------------------
+# Stubs, fill and summary
+# ----------------------------------------------------------------------------
+
+sram_pin_access::draw [dict keys $nets]
+filler_placement $::env(FILL_CELLS)
+global_connect
+sram_pin_access::swap_to_kit
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "eco12_fix: [$net getName] has no wire"
+    incr open
+  }
+}
+set left [llength [read_faults $::env(REPORTS_DIR)/6_0_eco12_fix_drc.rpt]]
+puts "eco12_fix: [llength $faults] faults before, $left after, [llength $moved] new cells moved, [dict size $nets] nets routed again,\
+      $antennas antenna nets, $open without a wire, [expr {([clock seconds] - $started) / 60}] minutes"
+if {$open || $antennas} {
+  error "eco12_fix: $open nets without a wire and $antennas antenna nets"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -27,15 +27,24 @@ the change's in signoff/pma_rx_common.toml, gave SIGNOFF PASS (30 passed)
 on that database. The pma_rx Specification, section 8, and the pma_rx
 Interface, section 8, list what changed.
 
-Release 1.2 is **not signed off** and has no final database yet. Its
-patches, model, bench, coverage and mutants pass (signoff run
-signoff/pma_rx_r12.toml --only lock,design,bench,coverage,mutants, and CI),
-the netlist change is derived and proved (make eco12-check: 314 of 314 new
-and changed inputs equal to the new netlist, 0 misses), and its ECO stage
-places, clocks and stitches the change with no start cell moved, but its
-detailed route has not yet converged (runs R29 to R32): the new logic's
-nets meet little room in the middle of the released band. Release 1.1
-stays the signed-off release.
+Release 1.2 is **not signed off**. Its patches, model, bench, coverage and
+mutants pass (signoff run signoff/pma_rx_r12.toml --only
+lock,design,bench,coverage,mutants, and CI), and the netlist change is
+derived and proved (make eco12-check: 314 of 314 new and changed inputs
+equal to the new netlist, 0 misses). Run R33 (commit 881e3e3) is the first
+ECO stage that routed, filled and extracted the change, with no start cell
+moved, 2 antenna rounds, 0 antenna nets and all 336 clock trunks held
+(runs/r33_eco12_routed.rst). A signoff run of its database without
+--record (a probe, not a sign-off) passed equiv, crossings, gatesim, rtl,
+bench, coverage, mutants, antenna, ir, power and goals (0 cells moved,
+1,654 added), and failed slack (-0.741 ns at ss on the window sum),
+electrical (new nets driving up to 0.45 pF, slews up to 6.5 ns), clocks
+(474 ps of clock slew at tt on a status load leaf), routing, drc and lvs
+(the stage's last router faults), and frozen (no exceptions were listed
+then). The project's checks read one miss on it:
+clk_ring skew 0.716 ns against the 0.6 ns cap. A fix stage on that
+database (make eco12-fix, run R34) is the next step; see the open items.
+Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
 **signed off**: the recorded signoff run on it (signoff run
@@ -153,7 +162,8 @@ make eco-src eco-synth     # release 1.2: the patched copy under build/r12/src, 
 make eco12-netlist         # the netlist change applied to release 1.1's final database (build/r12/change)
 make eco12-check           # the edited database's new and changed inputs proved equal to the new netlist
 make eco12                 # release 1.2's ECO stage: place, clock, stitch, repair, route (variant eco12)
-make checks                # the project's checks of the final layout (FINAL_VARIANT=eco12 SYNTH_VARIANT=r12 for 1.2)
+make eco12-fix             # release 1.2's fix stage on that database: repair, late leaves, router faults (variant eco12fix)
+make checks                # the project's checks of the final layout (FINAL_VARIANT=eco12fix SYNTH_VARIANT=r12 for 1.2)
 make signoff               # both releases built, then signoff and the project's checks on each
 make sram-trial            # one SRAM column pair routed alone (TRIAL_ALIGN, TRIAL_DRIVERS, TRIAL_PIN_ACCESS)
 make floorplan-check-bad   # the floorplan check on its bad cases
@@ -169,6 +179,17 @@ build/ is a work folder that the flow fills and that is never committed.
 * The ECO slew step stops on a timing report line that names a violation
   in a form that it does not read, where it passed over such a line
   (make eco-slew-bad shows the stop; run R28 rebuilt release 1.1 with it).
+* The new flops' scan enable joins the scan-enable net of the nearest
+  released scan flop, a leaf of its tree, in place of its root (R33: 145
+  flops on 33 leaf nets).
+* A new module instance u_link_quality in the edited database, so that a
+  SPEF read back finds the change's nets.
+* [frozen] names each exception, written by make r12-frozen
+  (flow/r12_frozen.py) from the build's lists: the 516 swept cells, the
+  145 new flops and 2 new lockup latches, and the fix stage's new leaf
+  buffers. On R33's database placement and clock_tree pass with it; the
+  leaf buffers' pattern matches nothing there, which the check fails, as it
+  should.
 * Release 1.2's function: QUALITY and the crossing hold are specified
   (pma_rx Specification, sections 3.8, 3.9 and 8; pma_rx Interface, sections
   5.4, 5.6, 6 and 8), reviewed (design review, section 8, E-1 to E-6),
@@ -204,11 +225,23 @@ Release 1.2:
 * The netlist change copies the whole read multiplexer of the ring (625 of
   the 1,501 cone cells), since every frame register's function changes
   with the new address.
-* The new flops' scan enable joins net83, the root of the scan enable tree,
-  which is then routed again across the block; joining each at its chain
-  neighbour's net is not done.
+* The ECO stage's repair runs before the route with no wire on the new
+  nets, so it missed their loads (R33: 0.23 pF on a nand2_2, -0.741 ns at
+  ss). The fix stage (flow/eco12_fix.tcl) repairs on the routed extraction;
+  the stage itself still repairs blind.
+* The stage gives the swept diodes' numbers to the highest-numbered
+  released diodes, so that repair_antennas does not reuse a name and crash,
+  and repair_antennas then names new diodes after the renamed ones: 16
+  released diode names stand elsewhere in R33's database. signoff's frozen
+  check counted none of them as moved (cells_moved 0 in the R33 probe).
+* New flops of the status load gate stand 85 to 135 um from their leaf in a
+  crowded region (R33); the fix stage gives a leaf whose arrival rose by
+  more than 0.15 ns a new leaf buffer on the same trunk, which adds clock
+  cells to the released tree.
 * flow/eco12.tcl repeats about 50 lines of flow/eco.tcl (the nets routed
-  again, the antenna rounds), since release 1.1's stage is kept as it is.
+  again, the antenna rounds), since release 1.1's stage is kept as it is,
+  and flow/eco12_fix.tcl repeats the end of flow/eco12.tcl (stubs, fill,
+  supply check and the summary).
 
 Release 1.1, and release 1.2 with it:
 
