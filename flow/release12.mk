@@ -167,6 +167,7 @@ eco12: $(R12_ECO)/6_final.odb
 R12_FIX = $(call RESULTS,eco12fix)
 
 $(R12_FIX)/6_final.odb: $(R12_ECO)/6_final.odb $(ROOT)/flow/eco12_fix.tcl $(ROOT)/flow/eco12_place.tcl \
+                        $(ROOT)/flow/eco12_antenna.tcl \
                         $(ROOT)/flow/eco12_clock_leaves.tcl $(ROOT)/flow/eco12_timing.tcl
 	rm -rf $(call VARIANT,eco12fix)
 	mkdir -p $(call VARIANT,eco12fix)
@@ -189,6 +190,14 @@ r12-frozen: $(R12_ECO)/6_final.odb
 	  --out $(ROOT)/signoff/pma_rx_r12_frozen.toml
 	git -C $(ROOT) diff --exit-code signoff/pma_rx_r12_frozen.toml
 
-.PHONY: eco12 eco12-fix r12-frozen
+# The comparison must fail once a swept cell is left out of the list
+r12-frozen-bad: $(R12_ECO)/6_final.odb
+	head -n -1 $(R12_CHANGE)/swept.tsv > $(R12)/swept_bad.tsv
+	python3 $(ROOT)/flow/r12_frozen.py --swept $(R12)/swept_bad.tsv --flops $(R12_ECO)/new_flops.tsv \
+	  --chains $(R12_ECO)/scan_chains.tsv --released-chains $(call RESULTS,eco)/scan_chains.tsv \
+	  --out $(R12)/frozen_bad.toml
+	! cmp -s $(R12)/frozen_bad.toml $(ROOT)/signoff/pma_rx_r12_frozen.toml
+
+.PHONY: eco12 eco12-fix r12-frozen r12-frozen-bad
 
 R12_FINAL = $(R12_FIX)/6_final.odb
