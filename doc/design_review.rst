@@ -340,6 +340,10 @@ it had left out the square register.
 
 The bench runs and the model's tests named above pass on the patched RTL
 (signoff's coverage and mutants with the change's configuration, and CI).
-The checks named on the ECO database (signoff's crossings and clocks, and
-the project's clock-tree check) have not run yet, because the release 1.2
-ECO stage has not yet ended with a routed database (runs R29 to R31).
+The checks named on the ECO database ran first on run R33's routed
+database, in a signoff probe (no --record, so not a sign-off) and make
+checks: signoff's crossings passed (9 of 9 items); its clocks failed on
+474 ps of clock slew at tt on a leaf of the status load gate, and the
+project's clock-tree check read clk_ring's skew at 0.716 ns against the
+0.6 ns cap, both from the new status flops (run R33's record, Clock
+leaves). Release 1.2 has no signed-off database yet.

@@ -210,6 +210,119 @@ foreach entry $splits {
 }
 
 # ----------------------------------------------------------------------------
+# Reset leaves and port buffers
+# ----------------------------------------------------------------------------
+
+# Net at the start of a buffer chain above a net
+proc fix_buffer_source {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {__(clk)?buf_\d+$|__bufbuf_|__dlygate|__clkdlybuf|__dlymetal} \
+                                   [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The change's netlist joins the new flops' resets at the root of the
+# released reset tree, and in R33's probe the symbol reset's root driver
+# u_sym_reset/_7_ drove 1,243 fF at ss. Each new flop takes instead the
+# reset net of the nearest released flop whose net leads to the same root
+# through buffers alone, as the stage does for the scan enable.
+set reset_candidates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $released_cells [$inst getName]]} {
+    continue
+  }
+  set term [$inst findITerm RESET_B]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  lassign [eco12_clock::center $inst] x y
+  lappend reset_candidates [list $x $y [$term getNet]]
+}
+set reset_roots [dict create]
+set reset_joined 0
+set reset_nets [dict create]
+set channel [open $::env(RESULTS_DIR)/new_flops.tsv]
+while {[gets $channel line] >= 0} {
+  set name [lindex [split $line \t] 0]
+  if {$name eq "instance" || $name eq ""} {
+    continue
+  }
+  set flop [$block findInst $name]
+  set term [$flop findITerm RESET_B]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set root [fix_buffer_source [$term getNet]]
+  lassign [eco12_clock::center $flop] x y
+  set ranked [lsort -integer -index 0 [lmap candidate $reset_candidates {
+    lassign $candidate cx cy net
+    list [expr {abs($cx - $x) + abs($cy - $y)}] $net
+  }]]
+  foreach entry [lrange $ranked 0 39] {
+    set net [lindex $entry 1]
+    if {![dict exists $reset_roots $net]} {
+      dict set reset_roots $net [fix_buffer_source $net]
+    }
+    if {[dict get $reset_roots $net] eq $root} {
+      if {$net ne [$term getNet]} {
+        dict set nets [[$term getNet] getName] 1
+        $term disconnect
+        $term connect $net
+        dict set nets [$net getName] 1
+        dict set reset_nets [$net getName] 1
+        incr reset_joined
+      }
+      break
+    }
+  }
+}
+close $channel
+puts "eco12_fix: $reset_joined new flops take the reset of a released neighbour, on [dict size $reset_nets] leaf nets"
+
+# A new cell on an input port's net, beside the port's buffer, moves to
+# the buffer's output (R33's probe: ring_upd met logic with no buffer)
+set port_moves 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set buffer NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $released_cells [$inst getName]] && [[$iterm getMTerm] getName] eq "A"
+        && [regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+      set buffer $inst
+    } elseif {![dict exists $released_cells [$inst getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$buffer eq "NULL" || ![llength $loads]} {
+    continue
+  }
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+    incr port_moves
+  }
+  dict set nets [$net getName] 1
+  dict set nets [$output getName] 1
+  puts "eco12_fix: [llength $loads] new loads of port [$bterm getName] moved behind [$buffer getName]"
+}
+puts "eco12_fix: $port_moves new loads moved behind port buffers"
+
+# ----------------------------------------------------------------------------
 # Repair of the new cells' nets
 # ----------------------------------------------------------------------------
 
