@@ -176,7 +176,7 @@ $(R12_FIX)/6_final.odb: $(R12_ECO)/6_final.odb $(ROOT)/flow/eco12_fix.tcl $(ROOT
 	cp $(R12_ECO)/6_final.spef $(R12_FIX)/6_0_fix_in.spef
 	for corner in slow fast; do cp $(R12_ECO)/6_2_eco12_$$corner.spef $(R12_FIX)/6_0_fix_in_$$corner.spef; done
 	cp $(R12_ECO)/6_0_eco_in.odb $(R12_ECO)/5_2_trunks.wires $(R12_ECO)/1_synth.sdc $(R12_ECO)/5_route.sdc \
-	   $(R12_ECO)/scan_chains.tsv $(R12_ECO)/6_0_eco12_leaves.tsv $(R12_FIX)/
+	   $(R12_ECO)/scan_chains.tsv $(R12_ECO)/6_0_eco12_leaves.tsv $(R12_ECO)/new_flops.tsv $(R12_FIX)/
 	$(ORFS) FLOW_VARIANT=eco12fix FIX_LEAF_RISE=0.15 FIX_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco12/6_0_eco12_drc.rpt \
 	  RUN_SCRIPT=$(ROOT)/flow/eco12_fix.tcl RUN_LOG_NAME_STEM=6_0_eco12_fix run
 	$(call r12_finish,eco12fix)

@@ -42,9 +42,16 @@ electrical (new nets driving up to 0.45 pF, slews up to 6.5 ns), clocks
 (474 ps of clock slew at tt on a status load leaf), routing, drc and lvs
 (the stage's last router faults), and frozen (no exceptions were listed
 then). The project's checks read one miss on it:
-clk_ring skew 0.716 ns against the 0.6 ns cap. A fix stage on that
-database (make eco12-fix, run R34) is the next step; see the open items.
-Release 1.1 stays the signed-off release.
+clk_ring skew 0.716 ns against the 0.6 ns cap. The fix stage on that
+database (make eco12-fix, run R34, runs/r34_eco12_fix.rst) repairs the new
+nets on the routed extraction (setup at ss back to +0.22 ns in its own
+timing), moves the new flops' resets from the reset roots to leaves and a
+port's new loads behind its buffer, gives two late status load leaves' new
+flops a new leaf buffer each, and routed its changes and antenna rounds to
+0 faults; it had not ended when this was written, with the trunk pass for
+the trunk that feeds the new leaf buffers at 80 faults, so R34 has no
+final database or signoff run yet. Release 1.1 stays the signed-off
+release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
 **signed off**: the recorded signoff run on it (signoff run
@@ -148,9 +155,10 @@ It runs four legs side by side and prints `N passed, N failed`:
   lock,design,bench,mutants,coverage`, and `make crossing-hold-r11`, which
   must see the change's crossing test fail on release 1.1's RTL
 
-On a clean clone with an empty HOME, at commit c75b6d2, CI passed all four
-legs in 1,083 s on the machine's 15 cores, beside two ECO runs; at 888f0cf
-it took 806 s. The commits after c75b6d2 change only documents.
+On a clean clone with an empty HOME, at commit fe87733, CI passed all four
+legs in 864 s on the machine's 15 cores, beside the fix stage's run; at
+881e3e3 it took 843 s. The commits after fe87733 change only documents
+and the fix stage's recipe, which CI does not run.
 
 ## Build
 
@@ -237,7 +245,13 @@ Release 1.2:
 * New flops of the status load gate stand 85 to 135 um from their leaf in a
   crowded region (R33); the fix stage gives a leaf whose arrival rose by
   more than 0.15 ns a new leaf buffer on the same trunk, which adds clock
-  cells to the released tree.
+  cells to the released tree, and the trunk must then be routed again by
+  the trunk pass (at 80 faults in R34 when this was written).
+* The fix stage's fault reader stops on a report line that it does not
+  read, but no bad report in tests/cases shows it stopping.
+* The new flops' reset and the port move are made in the fix stage, after
+  the ECO stage's route; the ECO stage itself still joins resets at the
+  root.
 * flow/eco12.tcl repeats about 50 lines of flow/eco.tcl (the nets routed
   again, the antenna rounds), since release 1.1's stage is kept as it is,
   and flow/eco12_fix.tcl repeats the end of flow/eco12.tcl (stubs, fill,
