@@ -42,32 +42,39 @@ Faults after each pass of each detailed route::
                     53 ... 12 10 0
 
 After the rounds (the stage counts 3), 0 nets break an antenna rule on the
-SRAM routing copy and 0 on the kit's abstract. The trunk that feeds the two
-new leaf buffers (clknet_0_u_register_ring/u_status_cdc/load_clk) differs
-from the held one, as it must, and the trunk pass routes it again on met3
-and met4 in a session of its own; at 15:33 that session stood at 80 faults
-after seven passes (138 113 106 88 87 80 80).
+SRAM routing copy and 0 on the kit's abstract; the stage saved its routed
+database before the rounds (6_0_eco12_fix_routed.odb).
 
-What is still open
-==================
+The trunk that feeds the two new leaf buffers
+(clknet_0_u_register_ring/u_status_cdc/load_clk) differs from the held one,
+as it must, and the trunk pass routed it again on met3 and met4 in a
+session of its own (5_2_trunks_reroute_1.log): 138 113 106 88 87 80 80 and
+then 50 faults in each of its later passes, and it ended with the trunk
+faulty. The stage then stopped at 15:37 on its trunk check ("1 of 336
+trunks differ from the trunk pass"), as it should, so R34 wrote no filled
+database, and has no final report, timing, clock or check figures, and no
+signoff probe.
 
-The run had not ended when this record was written (15:35): the trunk
-pass, fill, the final report, the GDS and the timing step were still to
-come, so R34 has no final database, timing, clock or check figures yet,
-and no signoff probe ran on it. What it shows so far:
+What it shows
+=============
 
-* the repair on the routed extraction clears the setup miss of R33 in the
+* The repair on the routed extraction clears R33's setup miss in the
   stage's own timing (-0.74 ns to +0.22 ns at ss, the release's own worst
-  path), with 34 resized cells and 3 buffers;
-* the router faults of R33 and every antenna net route clean (0 faults
-  after each route);
-* the trunk pass for a trunk with two new loads meets faults in the
-  crowded region near the status crossing; whether it ends clean, and
-  whether its check then passes, is not known yet.
+  path), with 34 resized cells and 3 buffers.
+* R33's router faults, the moved resets and port loads, and every antenna
+  net route clean (0 faults after each route).
+* A new leaf buffer placed among its flops, about 100 um from the trunk's
+  nearest leaf buffer, asks the trunk pass for a new met3/met4 branch
+  across the crowded region beside the status crossing, which it could not
+  route clean.
 
-If the trunk pass does not end clean, the next attempt is to place the new
-leaf buffers nearer the trunk's existing leaf buffers, or to drive the new
-flops from one new leaf buffer, so that the trunk gains one short branch.
+Next
+====
+
+Place each new leaf buffer beside the leaf buffer it relieves, so that the
+trunk gains a branch of a few um, and let the new leaf net (three flops,
+about 100 um) route as a leaf on every layer; then make eco12-fix again,
+make checks FINAL_VARIANT=eco12fix SYNTH_VARIANT=r12, and signoff.
 
 Earlier attempts
 ================

@@ -48,10 +48,10 @@ nets on the routed extraction (setup at ss back to +0.22 ns in its own
 timing), moves the new flops' resets from the reset roots to leaves and a
 port's new loads behind its buffer, gives two late status load leaves' new
 flops a new leaf buffer each, and routed its changes and antenna rounds to
-0 faults; it had not ended when this was written, with the trunk pass for
-the trunk that feeds the new leaf buffers at 80 faults, so R34 has no
-final database or signoff run yet. Release 1.1 stays the signed-off
-release.
+0 faults; then the trunk pass could not route the trunk that feeds the new
+leaf buffers clean on met3 and met4 (50 faults), and the stage stopped on
+its trunk check, so R34 has no final database or signoff run. Release 1.1
+stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
 **signed off**: the recorded signoff run on it (signoff run
@@ -246,7 +246,10 @@ Release 1.2:
   crowded region (R33); the fix stage gives a leaf whose arrival rose by
   more than 0.15 ns a new leaf buffer on the same trunk, which adds clock
   cells to the released tree, and the trunk must then be routed again by
-  the trunk pass (at 80 faults in R34 when this was written).
+  the trunk pass. In R34 that pass left the trunk faulty (new leaf buffers
+  about 100 um from the trunk's leaf buffers, across a crowded region), and
+  the stage stopped; placing each new leaf buffer beside the one it
+  relieves is not yet done.
 * The fix stage's fault reader stops on a report line that it does not
   read, but no bad report in tests/cases shows it stopping.
 * The new flops' reset and the port move are made in the fix stage, after
