@@ -153,8 +153,9 @@ puts "eco12_fix: [dict size $nets] nets of the faults: [lrange [dict keys $nets]
 # 0.716 ns against the 0.6 ns cap). A leaf whose latest arrival at ss now
 # lies more than FIX_LEAF_RISE after its released one gives its new flops
 # to a new leaf buffer of the same master, fed from the same trunk and
-# placed among them; the leaf itself goes back to its released sinks. The
-# trunk, whose pins change, is routed again by the trunk pass.
+# placed beside the leaf's own buffer; the leaf itself goes back to its
+# released sinks. The trunk, whose pins change, is routed again by the
+# trunk pass.
 set splits {}
 set channel [open $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv]
 while {[gets $channel line] >= 0} {
@@ -186,8 +187,6 @@ foreach entry $splits {
   $net setSigType CLOCK
   [$cell findITerm A] connect $trunk
   [$cell findITerm X] connect $net
-  set xs {}
-  set ys {}
   foreach flop_name $flops {
     set flop [$block findInst $flop_name]
     if {$flop eq "NULL" || [[[$flop findITerm CLK] getNet] getName] ne $leaf} {
@@ -195,14 +194,13 @@ foreach entry $splits {
     }
     [$flop findITerm CLK] disconnect
     [$flop findITerm CLK] connect $net
-    lassign [eco12_clock::center $flop] x y
-    lappend xs $x
-    lappend ys $y
   }
   $cell setLocation [$core xMin] [$core yMin]
   $cell setPlacementStatus PLACED
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  # Beside the leaf buffer that it relieves, so that the trunk gains a
+  # branch of a few um: placed among its flops, about 100 um out, the
+  # trunk pass could not route the new branch clean on met3 and met4 (R34)
+  lassign [eco12_clock::center $driver] x y
   lappend leaf_buffers [list $cell $x $y]
   dict set split_trunks [$trunk getName] 1
   dict set nets $leaf 1
