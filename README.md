@@ -50,8 +50,11 @@ port's new loads behind its buffer, gives two late status load leaves' new
 flops a new leaf buffer each, and routed its changes and antenna rounds to
 0 faults; then the trunk pass could not route the trunk that feeds the new
 leaf buffers clean on met3 and met4 (50 faults), and the stage stopped on
-its trunk check, so R34 has no final database or signoff run. Release 1.1
-stays the signed-off release.
+its trunk check, so R34 has no final database or signoff run. R35, with
+the new leaf buffers beside the leaf buffers they relieve, stopped the
+same way (39 trunk faults against the change's and released nets in
+met3/met4, runs/r35_eco12_fix_beside.rst). Release 1.1 stays the
+signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
 **signed off**: the recorded signoff run on it (signoff run
@@ -248,8 +251,11 @@ Release 1.2:
   cells to the released tree, and the trunk must then be routed again by
   the trunk pass. In R34 that pass left the trunk faulty (new leaf buffers
   about 100 um from the trunk's leaf buffers, across a crowded region), and
-  the stage stopped; placing each new leaf buffer beside the one it
-  relieves is not yet done.
+  the stage stopped; with each new leaf buffer beside the one it relieves
+  (R35) the pass still left 39 faults, since it routes the whole trunk again
+  on met3 and met4 after the main route has given its tracks to other
+  nets. Feeding the new leaf buffers from the leaves they relieve, so that
+  no trunk changes, is not yet done.
 * The fix stage's fault reader stops on a report line that it does not
   read, but no bad report in tests/cases shows it stopping.
 * The new flops' reset and the port move are made in the fix stage, after
