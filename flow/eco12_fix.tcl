@@ -152,10 +152,9 @@ puts "eco12_fix: [dict size $nets] nets of the faults: [lrange [dict keys $nets]
 # its released length, and the leaf came 0.42 ns later (clk_ring skew
 # 0.716 ns against the 0.6 ns cap). A leaf whose latest arrival at ss now
 # lies more than FIX_LEAF_RISE after its released one gives its new flops
-# to a new leaf buffer of the same master, fed from the same trunk and
-# placed beside the leaf's own buffer; the leaf itself goes back to its
-# released sinks. The trunk, whose pins change, is routed again by the
-# trunk pass.
+# to a new buffer of the same master, fed from that leaf and placed beside
+# the leaf's own buffer, so that the leaf keeps about its released load and
+# no trunk changes.
 set splits {}
 set channel [open $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv]
 while {[gets $channel line] >= 0} {
@@ -180,12 +179,15 @@ set core [$block getCoreArea]
 foreach entry $splits {
   lassign $entry leaf buffer flops
   set driver [$block findInst $buffer]
-  set trunk  [[$driver findITerm A] getNet]
   set name   eco12_fix_leaf_[incr index]
   set cell   [odb::dbInst_create $block [$driver getMaster] $name]
   set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$cell findITerm A] connect $trunk
+  # Fed from the leaf itself: a new load on the trunk made the trunk pass
+  # route the whole trunk again on met3 and met4 after the main route, and
+  # it ended faulty both with the buffer among its flops (R34) and beside
+  # the leaf buffer (R35)
+  [$cell findITerm A] connect [$block findNet $leaf]
   [$cell findITerm X] connect $net
   foreach flop_name $flops {
     set flop [$block findInst $flop_name]
@@ -197,14 +199,12 @@ foreach entry $splits {
   }
   $cell setLocation [$core xMin] [$core yMin]
   $cell setPlacementStatus PLACED
-  # Beside the leaf buffer that it relieves, so that the trunk gains a
-  # branch of a few um: placed among its flops, about 100 um out, the
-  # trunk pass could not route the new branch clean on met3 and met4 (R34)
+  # Beside the leaf buffer that it relieves, so that the leaf gains a
+  # branch of a few um and the new buffer drives the wire to its flops
   lassign [eco12_clock::center $driver] x y
   lappend leaf_buffers [list $cell $x $y]
-  dict set split_trunks [$trunk getName] 1
   dict set nets $leaf 1
-  puts "eco12_fix: $name ([[$driver getMaster] getName]) on trunk [$trunk getName] drives [llength $flops] new flops from $leaf"
+  puts "eco12_fix: $name ([[$driver getMaster] getName]) on leaf $leaf drives its [llength $flops] new flops"
 }
 
 # ----------------------------------------------------------------------------
