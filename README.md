@@ -53,8 +53,11 @@ leaf buffers clean on met3 and met4 (50 faults), and the stage stopped on
 its trunk check, so R34 has no final database or signoff run. R35, with
 the new leaf buffers beside the leaf buffers they relieve, stopped the
 same way (39 trunk faults against the change's and released nets in
-met3/met4, runs/r35_eco12_fix_beside.rst). Release 1.1 stays the
-signed-off release.
+met3/met4, runs/r35_eco12_fix_beside.rst). R36 feeds the new buffers from
+the leaves they relieve, so that no trunk changes: its main route ended at
+0 faults with no trunk left to the trunk pass, and it was still in its
+antenna rounds when the session ended (runs/r36_eco12_fix_leaf_fed.rst).
+Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
 **signed off**: the recorded signoff run on it (signoff run
@@ -254,8 +257,9 @@ Release 1.2:
   the stage stopped; with each new leaf buffer beside the one it relieves
   (R35) the pass still left 39 faults, since it routes the whole trunk again
   on met3 and met4 after the main route has given its tracks to other
-  nets. Feeding the new leaf buffers from the leaves they relieve, so that
-  no trunk changes, is not yet done.
+  nets. R36 feeds the new buffers from the leaves they relieve, so that no
+  trunk changes; whether the added buffer stage keeps clk_ring's skew
+  under 0.6 ns is not yet measured.
 * The fix stage's fault reader stops on a report line that it does not
   read, but no bad report in tests/cases shows it stopping.
 * The new flops' reset and the port move are made in the fix stage, after
