@@ -47,5 +47,5 @@ that a stage's repair read before its route, not one after it.
    R33    881e3e3    1.2 ECO, GDS             -0.741      not read    +0.024       congested   18     2,383,573     r33
    R34    fe87733    1.2 fix stage, stopped   +0.22 est.  not read    +0.06 est.   n/a         n/a    not read      r34
    R35    670025d    1.2 fix stage, stopped   +0.22 est.  not read    +0.06 est.   n/a         n/a    not read      r35
-   R36    8ad00b5    1.2 fix stage, running   +0.22 est.  not read    +0.06 est.   n/a         n/a    not read      r36
+   R36    8ad00b5    1.2 fix stage, GDS       +0.218      not read    +0.026       n/a         0      not read      r36
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

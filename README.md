@@ -54,9 +54,12 @@ its trunk check, so R34 has no final database or signoff run. R35, with
 the new leaf buffers beside the leaf buffers they relieve, stopped the
 same way (39 trunk faults against the change's and released nets in
 met3/met4, runs/r35_eco12_fix_beside.rst). R36 feeds the new buffers from
-the leaves they relieve, so that no trunk changes: its main route ended at
-0 faults with no trunk left to the trunk pass, and it was still in its
-antenna rounds when the session ended (runs/r36_eco12_fix_leaf_fed.rst).
+the leaves they relieve, so that no trunk changes: it ended with 0 router
+faults, 0 antenna nets, all trunks held and setup +0.218 ns, hold +0.026 ns
+in its own timing, but the project's clock-tree check reads clk_ring's
+skew at 0.800 ns against the 0.6 ns cap, since the added buffer stage makes
+the six moved flops later still (runs/r36_eco12_fix_leaf_fed.rst). No
+signoff run, views or other checks ran on it.
 Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
@@ -258,8 +261,8 @@ Release 1.2:
   (R35) the pass still left 39 faults, since it routes the whole trunk again
   on met3 and met4 after the main route has given its tracks to other
   nets. R36 feeds the new buffers from the leaves they relieve, so that no
-  trunk changes; whether the added buffer stage keeps clk_ring's skew
-  under 0.6 ns is not yet measured.
+  trunk changes, and the added stage takes clk_ring's skew to 0.800 ns:
+  the clk_ring skew cap is the open miss of release 1.2.
 * The fix stage's fault reader stops on a report line that it does not
   read, but no bad report in tests/cases shows it stopping.
 * The new flops' reset and the port move are made in the fix stage, after
