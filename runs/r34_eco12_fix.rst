@@ -96,3 +96,6 @@ database; each fix went into the next start:
   in the stage yet; stopped by hand.
 * 14:20: stopped by hand to add the reset leaves and the port buffer move.
 * 14:22: the recipe did not copy the new flops list into the variant.
+
+No layout picture is kept: R34 wrote no filled database; its routed
+database before the antenna rounds does not show what stopped it.

@@ -38,3 +38,6 @@ stage more before its three flops: in R33 a clkbuf_16 of this tree took
 clk_ring's released arrivals at ss span 2.184 to 2.479 ns in the project's
 check, so the added stage has about 0.3 ns before the 0.6 ns cap. Whether
 it fits is to be measured, not assumed.
+
+No layout picture is kept: R35 wrote no filled database, and its cells
+stand as R34's but for the two new buffers.

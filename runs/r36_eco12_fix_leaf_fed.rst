@@ -7,6 +7,10 @@ R36 ran the fix stage (make eco12-fix NUM_CORES=8) at commit 8ad00b5 from
 a late status load leaf is fed from that leaf, not from its trunk, so that
 no clock trunk changes.
 
+.. image:: r36_eco12_fix_change.png
+   :alt: R36's final database, cells only, with the change's copied cone
+         cells, new flops and the fix stage's two new buffers highlighted
+
 From its log::
 
    late leaves        clknet_3_3 (+0.422 ns) and clknet_3_1 (+0.233 ns) of the

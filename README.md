@@ -59,7 +59,9 @@ faults, 0 antenna nets, all trunks held and setup +0.218 ns, hold +0.026 ns
 in its own timing, but the project's clock-tree check reads clk_ring's
 skew at 0.800 ns against the 0.6 ns cap, since the added buffer stage makes
 the six moved flops later still (runs/r36_eco12_fix_leaf_fed.rst). No
-signoff run, views or other checks ran on it.
+signoff run, views or other checks ran on it. The figures above come from
+runs R33 (commit 881e3e3) and R34 to R36 (commits fe87733, 670025d,
+8ad00b5), each with its record in runs/.
 Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
@@ -268,10 +270,15 @@ Release 1.2:
 * The new flops' reset and the port move are made in the fix stage, after
   the ECO stage's route; the ECO stage itself still joins resets at the
   root.
-* flow/eco12.tcl repeats about 50 lines of flow/eco.tcl (the nets routed
-  again, the antenna rounds), since release 1.1's stage is kept as it is,
-  and flow/eco12_fix.tcl repeats the end of flow/eco12.tcl (stubs, fill,
-  supply check and the summary).
+* Repeated code (duplicates --change against this session's start,
+  read through): flow/eco12.tcl repeats about 50 lines of flow/eco.tcl
+  (the nets routed again, the antenna rounds), since release 1.1's stage
+  is kept as it is; flow/eco12_antenna.tcl holds the antenna rounds that
+  flow/eco12.tcl still has inline (eco12.tcl was left as R33 ran it, and
+  should source the new file when it next changes); flow/eco12_fix.tcl
+  repeats the end of flow/eco12.tcl (stubs, fill, supply check, summary)
+  and, in fix_buffer_source, eco12_scan::buffer_source. The fix stage was
+  left as R36 ran it rather than changed after its run.
 
 Release 1.1, and release 1.2 with it:
 
