@@ -46,6 +46,12 @@ eco12fix/6_final.odb, 17:40)::
    clk_sym   ss  9534 sinks  2.589 to 3.168 ns  skew 0.579
    clk_sym   ff              1.063 to 1.335 ns  skew 0.272
 
+The timing step's leaf table (latest arrival at ss: released, planned,
+after) shows the two relieved leaves back near their plan::
+
+   clknet_3_3__leaf_..._status_cdc/load_clk   3   2.478   2.577   2.577
+   clknet_3_1__leaf_..._status_cdc/load_clk   3   2.449   2.500   2.511
+
 The latest clk_ring sink is status_mse[15], one of the six flops moved
 behind a new buffer: the added stage and its wire put it at 2.983 ns, later
 than R33's 2.900, so feeding the new buffers from the leaves removed the
