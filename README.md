@@ -166,10 +166,10 @@ It runs four legs side by side and prints `N passed, N failed`:
   lock,design,bench,mutants,coverage`, and `make crossing-hold-r11`, which
   must see the change's crossing test fail on release 1.1's RTL
 
-On a clean clone with an empty HOME, at commit fe87733, CI passed all four
-legs in 864 s on the machine's 15 cores, beside the fix stage's run; at
-881e3e3 it took 843 s. The commits after fe87733 change only documents
-and the fix stage's recipe, which CI does not run.
+On a clean clone with an empty HOME, at commit fc6a9d0, CI passed all four
+legs in 1,014 s on the machine's 15 cores; at fe87733 it took 864 s and at
+881e3e3 843 s. The commits after fc6a9d0 change only documents and a
+picture.
 
 ## Build
 
@@ -277,8 +277,9 @@ Release 1.2:
   flow/eco12.tcl still has inline (eco12.tcl was left as R33 ran it, and
   should source the new file when it next changes); flow/eco12_fix.tcl
   repeats the end of flow/eco12.tcl (stubs, fill, supply check, summary)
-  and, in fix_buffer_source, eco12_scan::buffer_source. The fix stage was
-  left as R36 ran it rather than changed after its run.
+  and, in fix_buffer_source, eco12_scan::buffer_source; its split_trunks
+  dict is left empty since R36 feeds new buffers from leaves. The fix stage
+  was left as R36 ran it rather than changed after its run.
 
 Release 1.1, and release 1.2 with it:
 
