@@ -150,62 +150,107 @@ puts "eco12_fix: [dict size $nets] nets of the faults: [lrange [dict keys $nets]
 # In R33 the global route took a leaf of the status load gate round the
 # crowded region to its three new flops, 85 to 135 um out, at seven times
 # its released length, and the leaf came 0.42 ns later (clk_ring skew
-# 0.716 ns against the 0.6 ns cap). A leaf whose latest arrival at ss now
-# lies more than FIX_LEAF_RISE after its released one gives its new flops
-# to a new buffer of the same master, fed from that leaf and placed beside
-# the leaf's own buffer, so that the leaf keeps about its released load and
-# no trunk changes.
-set splits {}
+# 0.716 ns against the 0.6 ns cap). A new buffer stage for those flops
+# could not serve: fed from the trunk, the trunk had to be routed again
+# and ended faulty (R34, R35); fed from the leaf, the stage itself put the
+# flops at 2.983 ns (R36, skew 0.800 ns). So each new flop of a leaf whose
+# latest arrival at ss now lies more than FIX_LEAF_RISE after its released
+# one goes to the leaf of the same gate whose released sinks lie nearest
+# to it, and, when the nearest of them is more than FIX_LEAF_NEAR um away,
+# moves to that sink to be legalized beside it (every other cell locked),
+# so that the leaf gains a branch of a few um instead of a long one.
+proc fix_released_sinks {net released} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [dict exists $released [$inst getName]]
+        && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend points [eco12_clock::center $inst]
+    }
+  }
+  return $points
+}
+
+set leaf_rows {}
+set leaf_flops [dict create]
+set late {}
 set channel [open $::env(RESULTS_DIR)/6_0_eco12_leaves.tsv]
+gets $channel leaf_header
 while {[gets $channel line] >= 0} {
-  lassign [split $line \t] leaf buffer source sinks added driven earliest latest expected flops
-  if {$leaf eq "leaf" || $leaf eq ""} {
+  set fields [split $line \t]
+  lassign $fields leaf buffer source sinks added driven earliest latest expected flops
+  if {$leaf eq ""} {
     continue
   }
+  lappend leaf_rows $fields
+  dict set leaf_flops $leaf [expr {$flops eq "" ? {} : [split $flops ,]}]
   set now [dict get $leaf_arrivals $leaf]
   set rise [expr {$now - $latest}]
   if {$rise > $::env(FIX_LEAF_RISE)} {
-    puts [format "eco12_fix: leaf %s at %.3f ns, %.3f ns after its released %.3f ns, gives %d new flops to a new leaf" \
-            $leaf $now $rise $latest [llength [split $flops ,]]]
-    lappend splits [list $leaf $buffer [split $flops ,]]
+    puts [format "eco12_fix: leaf %s at %.3f ns, %.3f ns after its released %.3f ns, its %d new flops placed again" \
+            $leaf $now $rise $latest [llength [dict get $leaf_flops $leaf]]]
+    lappend late $leaf $source
   }
 }
 close $channel
 
-set leaf_buffers {}
-set split_trunks [dict create]
-set index 0
-set core [$block getCoreArea]
-foreach entry $splits {
-  lassign $entry leaf buffer flops
-  set driver [$block findInst $buffer]
-  set name   eco12_fix_leaf_[incr index]
-  set cell   [odb::dbInst_create $block [$driver getMaster] $name]
-  set net    [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  # Fed from the leaf itself: a new load on the trunk made the trunk pass
-  # route the whole trunk again on met3 and met4 after the main route, and
-  # it ended faulty both with the buffer among its flops (R34) and beside
-  # the leaf buffer (R35)
-  [$cell findITerm A] connect [$block findNet $leaf]
-  [$cell findITerm X] connect $net
-  foreach flop_name $flops {
+set near [expr {$::env(FIX_LEAF_NEAR) * $dbu}]
+set leaf_moves [dict create]
+foreach {leaf source} $late {
+  foreach flop_name [dict get $leaf_flops $leaf] {
     set flop [$block findInst $flop_name]
     if {$flop eq "NULL" || [[[$flop findITerm CLK] getNet] getName] ne $leaf} {
       error "eco12_fix: new flop $flop_name is not on leaf $leaf"
     }
-    [$flop findITerm CLK] disconnect
-    [$flop findITerm CLK] connect $net
+    lassign [eco12_clock::center $flop] x y
+    set best {}
+    foreach row $leaf_rows {
+      lassign $row other - other_source
+      if {$other_source ne $source} {
+        continue
+      }
+      foreach point [fix_released_sinks [$block findNet $other] $released_cells] {
+        lassign $point sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other $sx $sy]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "eco12_fix: no released sink on the leaves of $source"
+    }
+    lassign $best distance other sx sy
+    if {$other ne $leaf} {
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect [$block findNet $other]
+      dict set leaf_flops $leaf [lsearch -all -inline -not -exact [dict get $leaf_flops $leaf] $flop_name]
+      dict lappend leaf_flops $other $flop_name
+      dict set nets $other 1
+    }
+    dict set nets $leaf 1
+    set moved_to ""
+    if {$distance > $near} {
+      set master [$flop getMaster]
+      $flop setLocation [expr {$sx - [$master getWidth] / 2}] [expr {$sy - [$master getHeight] / 2}]
+      dict set leaf_moves $flop_name 1
+      set moved_to [format ", moved %.1f um to a released sink" [expr {double($distance) / $dbu}]]
+    }
+    puts [format "eco12_fix: new flop %s from leaf %s to leaf %s, nearest released sink %.1f um%s" \
+            $flop_name $leaf $other [expr {double($distance) / $dbu}] $moved_to]
   }
-  $cell setLocation [$core xMin] [$core yMin]
-  $cell setPlacementStatus PLACED
-  # Beside the leaf buffer that it relieves, so that the leaf gains a
-  # branch of a few um and the new buffer drives the wire to its flops
-  lassign [eco12_clock::center $driver] x y
-  lappend leaf_buffers [list $cell $x $y]
-  dict set nets $leaf 1
-  puts "eco12_fix: $name ([[$driver getMaster] getName]) on leaf $leaf drives its [llength $flops] new flops"
 }
+puts "eco12_fix: [dict size $leaf_moves] new flops moved beside a released sink of their leaf"
+
+# The leaves as they now stand, for the timing step's table
+set channel [open $::env(RESULTS_DIR)/6_0_eco12_fix_leaves.tsv w]
+puts $channel $leaf_header
+foreach row $leaf_rows {
+  set leaf [lindex $row 0]
+  set flops [dict get $leaf_flops $leaf]
+  puts $channel [join [lreplace [lreplace $row 9 9 [join $flops ,]] 4 4 [llength $flops]] \t]
+}
+close $channel
 
 # ----------------------------------------------------------------------------
 # Reset leaves and port buffers
@@ -327,14 +372,6 @@ puts "eco12_fix: $port_moves new loads moved behind port buffers"
 reserved_blockages_lift
 global_route -start_incremental
 
-# The new leaf buffers waited at the core's corner until the incremental
-# route had started
-foreach entry $leaf_buffers {
-  lassign $entry cell x y
-  set master [$cell getMaster]
-  $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-}
-
 set held_cells {}
 set held_nets {}
 set repaired 0
@@ -379,9 +416,6 @@ foreach inst [$block getInsts] {
   if {[dict exists $released_cells [$inst getName]]} {
     lappend held_cells [sta::find_instance [$inst getName]]
   }
-}
-foreach entry $leaf_buffers {
-  lappend held_cells [sta::find_instance [[lindex $entry 0] getName]]
 }
 puts "eco12_fix: repair on $repaired nets of new cells, [llength $held_nets] nets and [llength $held_cells] released cells held"
 set_dont_touch $held_nets
@@ -454,7 +488,7 @@ foreach name [dict keys $::clock_trunk::held] {
   dict set trunks $name 1
 }
 foreach name [dict keys $nets] {
-  if {[dict exists $trunks $name] && ![dict exists $split_trunks $name]} {
+  if {[dict exists $trunks $name]} {
     puts "eco12_fix: trunk $name is held, not routed again"
     dict unset nets $name
     continue

@@ -145,15 +145,16 @@ $(R12_ECO)/6_final.odb: $(R12_CHANGE)/r12_1_netlist.odb $(R12_CHANGE)/new_flops.
 	$(ORFS) FLOW_VARIANT=eco12 RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(ORFS) FLOW_VARIANT=eco12 ECO_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco/6_0_eco_drc.rpt \
 	  RUN_SCRIPT=$(ROOT)/flow/eco12.tcl RUN_LOG_NAME_STEM=6_0_eco12 run
-	$(call r12_finish,eco12)
+	$(call r12_finish,eco12,$(R12_ECO)/6_0_eco12_leaves.tsv)
 
-# The final report, GDS and each mode's slack and clock leaves of a variant
+# The final report, GDS and each mode's slack and clock leaves of a
+# variant, with the table of leaves that took new flops ($(2))
 define r12_finish
 	cp $(call RESULTS,$(1))/6_1_fill.sdc $(call RESULTS,$(1))/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 	for mode in $(R12_MODES); do \
 	  TIMING_DB=$(call RESULTS,$(1))/6_final.odb TIMING_SPEF=$(call RESULTS,$(1))/6_2_eco12 TIMING_MODE=$$mode \
-	  TIMING_LEAVES=$(R12_ECO)/6_0_eco12_leaves.tsv \
+	  TIMING_LEAVES=$(2) \
 	    openroad -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco12_timing.tcl \
 	    2>&1 | tee $(call LOGS,$(1))/6_2_timing_$$mode.log || exit 1; \
 	done
@@ -177,9 +178,9 @@ $(R12_FIX)/6_final.odb: $(R12_ECO)/6_final.odb $(ROOT)/flow/eco12_fix.tcl $(ROOT
 	for corner in slow fast; do cp $(R12_ECO)/6_2_eco12_$$corner.spef $(R12_FIX)/6_0_fix_in_$$corner.spef; done
 	cp $(R12_ECO)/6_0_eco_in.odb $(R12_ECO)/5_2_trunks.wires $(R12_ECO)/1_synth.sdc $(R12_ECO)/5_route.sdc \
 	   $(R12_ECO)/scan_chains.tsv $(R12_ECO)/6_0_eco12_leaves.tsv $(R12_ECO)/new_flops.tsv $(R12_FIX)/
-	$(ORFS) FLOW_VARIANT=eco12fix FIX_LEAF_RISE=0.15 FIX_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco12/6_0_eco12_drc.rpt \
+	$(ORFS) FLOW_VARIANT=eco12fix FIX_LEAF_RISE=0.15 FIX_LEAF_NEAR=10 FIX_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco12/6_0_eco12_drc.rpt \
 	  RUN_SCRIPT=$(ROOT)/flow/eco12_fix.tcl RUN_LOG_NAME_STEM=6_0_eco12_fix run
-	$(call r12_finish,eco12fix)
+	$(call r12_finish,eco12fix,$(R12_FIX)/6_0_eco12_fix_leaves.tsv)
 
 eco12-fix: $(R12_FIX)/6_final.odb
 
