@@ -13,8 +13,8 @@
 #   new_flops.tsv    the change's new flops
 #   scan_chains.tsv  the chains after the stage, for its new lockup latches
 #
-# The fix stage's new leaf buffers are named eco12_fix_leaf_<n>, and are
-# excepted by that pattern.
+# The fix stage adds no clock cell: it moves new flops between leaves of
+# their own gate, which the new flops' exceptions already cover.
 #
 # python3 flow/r12_frozen.py --swept build/r12/change/swept.tsv \
 #   --flops .../eco12/new_flops.tsv --chains .../eco12/scan_chains.tsv \
@@ -77,14 +77,12 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = """release 1.2 is a functional ECO on release 1.1's final database. \\
 placement: the {len(swept)} cells that the netlist change left driving nothing are removed (swept). \\
 clock_tree: the change's {len(flops)} new flops and {len(latches)} new lockup latches join existing leaves, \\
-and the fix stage's new leaf buffers (eco12_fix_leaf_*) take new flops that made a leaf late."""
+some of them moved by the fix stage to the leaf of their gate nearest to them."""
 except = [
   # swept cells (placement)
 {block(swept)}  # new flops (clock_tree)
 {block(flops)}  # new lockup latches (clock_tree)
-{block(latches)}  # new leaf buffers of the fix stage (clock_tree)
-  "eco12_fix_leaf_*",
-]
+{block(latches)}]
 '''
     with open(args.out, "w") as handle:
         handle.write(text)
