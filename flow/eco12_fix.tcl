@@ -366,6 +366,120 @@ foreach bterm [$block getBTerms] {
 puts "eco12_fix: $port_moves new loads moved behind port buffers"
 
 # ----------------------------------------------------------------------------
+# Nets shared by released and new cells
+# ----------------------------------------------------------------------------
+
+# R37's sign-off read 27 nets over the slew or capacitance limit at ss, all
+# of them with new cells on them and none of which the repair below could
+# see or reach: it had no wire estimate (EST-0027, so a nor2_8 of the read
+# multiplexer drove 486 fF unseen), and it may not buffer a net with
+# released loads (RSZ-3006 on ring_rst_n in R34's trials), such as a frame
+# register driving 19 new loads (495 fF) or a new gate driving nine
+# released clock gate enables (158 fF). With the wire estimated from the
+# placement, each net over a limit that has released cells on it is split
+# by a new buf_4 beside its driver: a released driver keeps its released
+# loads and gives its new loads to the buffer, and a new driver keeps its
+# new loads and gives its released loads to the buffer. Every net of a new
+# driver with new loads alone then goes to the repair.
+estimate_parasitics -placement
+set violators $::env(RESULTS_DIR)/6_0_eco12_fix_violators.rpt
+sta::redirect_file_begin $violators
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+
+proc fix_report_nets {block path} {
+  set found [dict create]
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      if {[regexp {VIOLATED} $line]} {
+        close $channel
+        error "eco12_fix: line of $path not read: $line"
+      }
+      continue
+    }
+    set cut [string last / $pin]
+    if {$cut < 0} {
+      continue
+    }
+    set name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      close $channel
+      error "eco12_fix: no instance for pin $pin of $path"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set found [[$iterm getNet] getName] 1
+    }
+  }
+  close $channel
+  return $found
+}
+
+set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set split_count 0
+foreach name [dict keys [fix_report_nets $block $violators]] {
+  set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver NULL
+  set released_loads {}
+  set new_loads {}
+  set macro 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set macro 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    } elseif {[dict exists $released_cells [$inst getName]]} {
+      lappend released_loads $iterm
+    } else {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || $macro} {
+    puts "eco12_fix: net $name over a limit has no cell driver or reaches an SRAM, left to the repair"
+    continue
+  }
+  set released_driver [dict exists $released_cells [[$driver getInst] getName]]
+  if {$released_driver} {
+    set moving $new_loads
+  } else {
+    set moving $released_loads
+  }
+  if {![llength $moving]} {
+    continue
+  }
+  set cell [odb::dbInst_create $block $split_buffer eco12_fix_split_$split_count]
+  set output [odb::dbNet_create $block eco12_fix_split_${split_count}_net]
+  incr split_count
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [eco12_clock::center [$driver getInst]] x y
+  $cell setLocation [expr {$x - [$split_buffer getWidth] / 2}] [expr {$y - [$split_buffer getHeight] / 2}]
+  $cell setPlacementStatus PLACED
+  dict set nets $name 1
+  dict set nets [$output getName] 1
+  puts "eco12_fix: net $name split by [$cell getName]: [expr {$released_driver ? "released" : "new"}] driver,\
+        [llength $moving] [expr {$released_driver ? "new" : "released"}] loads moved to the buffer"
+}
+puts "eco12_fix: $split_count nets over a limit split between released and new cells"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair of the new cells' nets
 # ----------------------------------------------------------------------------
 
@@ -420,7 +534,7 @@ foreach inst [$block getInsts] {
 puts "eco12_fix: repair on $repaired nets of new cells, [llength $held_nets] nets and [llength $held_cells] released cells held"
 set_dont_touch $held_nets
 set_dont_touch $held_cells
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $held_cells
@@ -457,11 +571,41 @@ set start [eco12_place::record $block]
 # Room for the new cells beside the faults
 # ----------------------------------------------------------------------------
 
+# Masters that the chip's padding rule pads by one site each side
+proc fix_rule_masters {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set masters [dict create]
+  foreach {- list} [regexp -all -inline {set_placement_padding -left 1 -right 1 -masters \{([^\}]*)\}} $text] {
+    foreach master $list {
+      dict set masters $master 1
+    }
+  }
+  if {![dict size $masters]} {
+    error "eco12_fix: no padded master read from $path"
+  }
+  return $masters
+}
+
 if {[dict size $movers]} {
   set padded [lmap name [dict keys $movers] {sta::find_instance $name}]
   set_placement_padding -instances $padded -left 2 -right 2
   eco12_place::legalize $block [dict remove $start {*}[dict keys $movers]]
-  set_placement_padding -instances $padded -left 0 -right 0
+  # An instance's padding overrides its master's: set back to 0, two flops
+  # of R37 lost the chip rule's site and the antenna rounds put a diode
+  # against each. Each cell takes again the rule's padding of its master.
+  set rule_masters [fix_rule_masters $::env(PADDING_TCL)]
+  set restored 0
+  foreach inst $padded {
+    if {[dict exists $rule_masters [get_property [get_lib_cells -of_objects $inst] name]]} {
+      set_placement_padding -instances $inst -left 1 -right 1
+      incr restored
+    } else {
+      set_placement_padding -instances $inst -left 0 -right 0
+    }
+  }
+  puts "eco12_fix: [llength $padded] cells given room, $restored of them back to the chip rule's one site"
 }
 check_placement -verbose
 
