@@ -215,7 +215,7 @@ signoff: $(FINAL) $(R12_FINAL)
 	status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/pma_rx_r12.toml --out $(ROOT)/build/signoff/pma_rx-r12 || status=1; \
-	$(MAKE) --no-print-directory checks FINAL_VARIANT=eco12fix SYNTH_VARIANT=r12 || status=1; \
+	$(MAKE) --no-print-directory checks FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12 || status=1; \
 	exit $$status
 
 clean-flow:

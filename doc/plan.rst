@@ -859,3 +859,44 @@ Each new flop takes the scan enable of the nearest released scan flop whose
 enable net leads to the same root through buffers alone, so that it joins
 a leaf of the scan-enable tree and not its root (R33: 145 flops on 33 leaf
 nets, 9.0 um away on average).
+
+8.5 Fix stage
+-------------
+
+The ECO stage's last route can leave router faults where a new cell stands
+too close to a released one, and its repair, run before that route, sees
+no wire on the new nets. A fix stage (flow/eco12_fix.tcl) reads the ECO
+stage's filled database with its extraction at each corner and:
+
+* gives each new flop of a status load leaf that came more than 0.15 ns
+  later than its released arrival the leaf of the same gate whose released
+  sinks lie nearest to it, and moves the flop beside that sink when the
+  nearest is more than 10 um away. R33's global route took such a leaf round
+  the crowded region to its new flops at seven times its released length
+  (clk_ring skew 0.716 ns); a new leaf buffer either needs its trunk routed
+  again, which ended faulty (R34, R35), or adds a stage, which made the
+  flops later still (R36, 0.800 ns). The leaf moves of R37 met the cap
+  (0.374 ns);
+* joins each new flop's reset to the reset net of the nearest released flop
+  on the same root, and moves a new load of an input port behind the port's
+  buffer;
+* repairs the nets whose loads are all new cells, every released cell and
+  every other net held, and gives each new cell beside a fault two sites of
+  room, after which each cell takes back the chip rule's padding;
+* routes the edited nets again with the clock trunks held, runs its own
+  antenna rounds, and ends as the ECO stage does.
+
+8.6 Electrical stage
+--------------------
+
+The fix stage's repair sees the nets that it edits with placement estimates
+only, and may not buffer a net that also reaches released cells. In R37 27
+nets with new cells on them were over the slew or capacitance limit at ss
+once routed, up to 495 fF on a frame register that drives 7 released and 19
+new loads. The electrical stage (flow/eco12_elec.tcl) reads the fix stage's
+final database with its extraction at ss and ff, and splits each net over
+a limit that has a new cell on it by a new buf_8 beside its driver: a
+released driver gives the buffer its new loads and keeps its released ones,
+and a new driver gives the buffer all its loads. Only the new buffers move;
+their nets are routed again with the clock trunks held, and the stage ends
+as the fix stage does. Its database is release 1.2's final database.

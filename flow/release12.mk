@@ -184,6 +184,25 @@ $(R12_FIX)/6_final.odb: $(R12_ECO)/6_final.odb $(ROOT)/flow/eco12_fix.tcl $(ROOT
 
 eco12-fix: $(R12_FIX)/6_final.odb
 
+# Nets over a slew or capacitance limit on the fix stage's extraction are
+# split on its final database in a variant of their own (flow/eco12_elec.tcl),
+# which is release 1.2's final database
+R12_ELEC = $(call RESULTS,eco12elec)
+
+$(R12_ELEC)/6_final.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl $(ROOT)/flow/eco12_place.tcl \
+                         $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_timing.tcl
+	rm -rf $(call VARIANT,eco12elec)
+	mkdir -p $(call VARIANT,eco12elec)
+	cp $(R12_FIX)/6_final.odb $(R12_ELEC)/6_0_elec_in.odb
+	cp $(R12_FIX)/6_final.sdc $(R12_ELEC)/6_0_elec_in.sdc
+	for corner in slow fast; do cp $(R12_FIX)/6_2_eco12_$$corner.spef $(R12_ELEC)/6_0_elec_in_$$corner.spef; done
+	cp $(R12_FIX)/6_0_eco_in.odb $(R12_FIX)/5_2_trunks.wires $(R12_FIX)/1_synth.sdc $(R12_FIX)/5_route.sdc \
+	   $(R12_FIX)/scan_chains.tsv $(R12_FIX)/new_flops.tsv $(R12_FIX)/6_0_eco12_fix_leaves.tsv $(R12_ELEC)/
+	$(ORFS) FLOW_VARIANT=eco12elec RUN_SCRIPT=$(ROOT)/flow/eco12_elec.tcl RUN_LOG_NAME_STEM=6_0_eco12_elec run
+	$(call r12_finish,eco12elec,$(R12_ELEC)/6_0_eco12_fix_leaves.tsv)
+
+eco12-elec: $(R12_ELEC)/6_final.odb
+
 # The [frozen] table of the change's sign-off, from the build's own lists
 r12-frozen: $(R12_ECO)/6_final.odb
 	python3 $(ROOT)/flow/r12_frozen.py --swept $(R12_CHANGE)/swept.tsv --flops $(R12_ECO)/new_flops.tsv \
@@ -199,6 +218,6 @@ r12-frozen-bad: $(R12_ECO)/6_final.odb
 	  --out $(R12)/frozen_bad.toml
 	! cmp -s $(R12)/frozen_bad.toml $(ROOT)/signoff/pma_rx_r12_frozen.toml
 
-.PHONY: eco12 eco12-fix r12-frozen r12-frozen-bad
+.PHONY: eco12 eco12-fix eco12-elec r12-frozen r12-frozen-bad
 
-R12_FINAL = $(R12_FIX)/6_final.odb
+R12_FINAL = $(R12_ELEC)/6_final.odb

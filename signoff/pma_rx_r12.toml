@@ -11,8 +11,8 @@ patience = 4
 # The patched RTL's synthesized netlist, and the ECO stage's database
 [files]
 synth = "build/pma_rx/flow/results/sky130hd/pma_rx/r12/1_2_yosys.v"
-odb   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12fix/6_final.odb"
-gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12fix/6_final.gds"
+odb   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12elec/6_final.odb"
+gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12elec/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Start of the change
