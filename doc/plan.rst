@@ -880,9 +880,12 @@ stage's filled database with its extraction at each corner and:
 * joins each new flop's reset to the reset net of the nearest released flop
   on the same root, and moves a new load of an input port behind the port's
   buffer;
-* repairs the nets whose loads are all new cells, every released cell and
-  every other net held, and gives each new cell beside a fault two sites of
-  room, after which each cell takes back the chip rule's padding;
+* splits each net over a slew or capacitance limit, in placement estimates,
+  that released and new cells share by a buf_4 beside its driver, then
+  repairs the nets whose loads are all new cells on those estimates with
+  20% margins, every released cell and every other net held, and gives
+  each new cell beside a fault two sites of room, after which each cell
+  takes back the chip rule's padding;
 * routes the edited nets again with the clock trunks held, runs its own
   antenna rounds, and ends as the ECO stage does.
 

@@ -31,37 +31,34 @@ Release 1.2 is **not signed off**. Its patches, model, bench, coverage and
 mutants pass (signoff run signoff/pma_rx_r12.toml --only
 lock,design,bench,coverage,mutants, and CI), and the netlist change is
 derived and proved (make eco12-check: 314 of 314 new and changed inputs
-equal to the new netlist, 0 misses). Run R33 (commit 881e3e3) is the first
-ECO stage that routed, filled and extracted the change, with no start cell
-moved, 2 antenna rounds, 0 antenna nets and all 336 clock trunks held
-(runs/r33_eco12_routed.rst). A signoff run of its database without
---record (a probe, not a sign-off) passed equiv, crossings, gatesim, rtl,
-bench, coverage, mutants, antenna, ir, power and goals (0 cells moved,
-1,654 added), and failed slack (-0.741 ns at ss on the window sum),
-electrical (new nets driving up to 0.45 pF, slews up to 6.5 ns), clocks
-(474 ps of clock slew at tt on a status load leaf), routing, drc and lvs
-(the stage's last router faults), and frozen (no exceptions were listed
-then). The project's checks read one miss on it:
-clk_ring skew 0.716 ns against the 0.6 ns cap. The fix stage on that
-database (make eco12-fix, run R34, runs/r34_eco12_fix.rst) repairs the new
-nets on the routed extraction (setup at ss back to +0.22 ns in its own
-timing), moves the new flops' resets from the reset roots to leaves and a
-port's new loads behind its buffer, gives two late status load leaves' new
-flops a new leaf buffer each, and routed its changes and antenna rounds to
-0 faults; then the trunk pass could not route the trunk that feeds the new
-leaf buffers clean on met3 and met4 (50 faults), and the stage stopped on
-its trunk check, so R34 has no final database or signoff run. R35, with
-the new leaf buffers beside the leaf buffers they relieve, stopped the
-same way (39 trunk faults against the change's and released nets in
-met3/met4, runs/r35_eco12_fix_beside.rst). R36 feeds the new buffers from
-the leaves they relieve, so that no trunk changes: it ended with 0 router
-faults, 0 antenna nets, all trunks held and setup +0.218 ns, hold +0.026 ns
-in its own timing, but the project's clock-tree check reads clk_ring's
-skew at 0.800 ns against the 0.6 ns cap, since the added buffer stage makes
-the six moved flops later still (runs/r36_eco12_fix_leaf_fed.rst). No
-signoff run, views or other checks ran on it. The figures above come from
-runs R33 (commit 881e3e3) and R34 to R36 (commits fe87733, 670025d,
-8ad00b5), each with its record in runs/.
+equal to the new netlist, 0 misses). Its physical change runs in three
+stages on release 1.1's final database:
+
+* the ECO stage (make eco12, run R33 at commit 881e3e3): the new cells
+  placed, clocked, stitched and routed with no start cell moved, all 336
+  clock trunks held, 18 router faults left (runs/r33_eco12_routed.rst);
+* the fix stage (make eco12-fix): the router faults, the new nets' repair,
+  resets at reset leaves, and the new flops of late status load leaves
+  moved to the nearest leaf of their gate. Run R37 (commit 3bb1768,
+  runs/r37_eco12_fix_near_leaf.rst) ended with 0 faults and 0 antenna nets
+  and met the clk_ring skew cap that R33 to R36 missed (0.374 ns against
+  0.6; R36 0.800). Its signoff run with --record gave SIGNOFF FAIL with 29
+  checks passed and electrical failed: 27 nets with new cells on them over
+  the slew or capacitance limit at ss (up to 7.8 ns and 495 fF). make checks
+  read 2 padding misses on it (two flops beside R33's faults lost the chip
+  rule's padding in the stage and got a diode against them), and 0 in every
+  other check;
+* the electrical stage (make eco12-elec, flow/eco12_elec.tcl), new in
+  commit 2fc472a: each net over a limit on the fix stage's routed
+  extraction that has a new cell on it is split by a buf_8 beside its
+  driver. Its database is release 1.2's final database, which
+  signoff/pma_rx_r12.toml and make checks FINAL_VARIANT=eco12elec read.
+
+R38 (commit 291af94) runs the fix stage again with the padding given back
+and the repair on placement estimates; the electrical stage had not run on
+it when this was written, and no signoff run, views or release build exist
+for release 1.2 yet. The figures above come from runs R33 and R37, each
+with its record in runs/ (R34 to R36 are the fix stage's earlier attempts).
 Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
@@ -182,7 +179,8 @@ make eco12-netlist         # the netlist change applied to release 1.1's final d
 make eco12-check           # the edited database's new and changed inputs proved equal to the new netlist
 make eco12                 # release 1.2's ECO stage: place, clock, stitch, repair, route (variant eco12)
 make eco12-fix             # release 1.2's fix stage on that database: repair, late leaves, router faults (variant eco12fix)
-make checks                # the project's checks of the final layout (FINAL_VARIANT=eco12fix SYNTH_VARIANT=r12 for 1.2)
+make eco12-elec            # release 1.2's electrical stage: nets over a slew or capacitance limit split (variant eco12elec)
+make checks                # the project's checks of the final layout (FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12 for 1.2)
 make signoff               # both releases built, then signoff and the project's checks on each
 make sram-trial            # one SRAM column pair routed alone (TRIAL_ALIGN, TRIAL_DRIVERS, TRIAL_PIN_ACCESS)
 make floorplan-check-bad   # the floorplan check on its bad cases
@@ -203,12 +201,14 @@ build/ is a work folder that the flow fills and that is never committed.
   flops on 33 leaf nets).
 * A new module instance u_link_quality in the edited database, so that a
   SPEF read back finds the change's nets.
+* The clk_ring skew cap on the change's database: the fix stage moves the
+  new flops of a late status load leaf to the nearest leaf of their gate,
+  beside a released sink, and adds no clock cell (R37: 0.374 ns against the
+  0.6 ns cap; R33 0.716, R36 0.800).
 * [frozen] names each exception, written by make r12-frozen
   (flow/r12_frozen.py) from the build's lists: the 516 swept cells, the
-  145 new flops and 2 new lockup latches, and the fix stage's new leaf
-  buffers. On R33's database placement and clock_tree pass with it; the
-  leaf buffers' pattern matches nothing there, which the check fails, as it
-  should.
+  145 new flops and 2 new lockup latches. signoff's frozen passed 7 of 7
+  with it on R37's database (0 changes).
 * Release 1.2's function: QUALITY and the crossing hold are specified
   (pma_rx Specification, sections 3.8, 3.9 and 8; pma_rx Interface, sections
   5.4, 5.6, 6 and 8), reviewed (design review, section 8, E-1 to E-6),
@@ -253,18 +253,16 @@ Release 1.2:
   and repair_antennas then names new diodes after the renamed ones: 16
   released diode names stand elsewhere in R33's database. signoff's frozen
   check counted none of them as moved (cells_moved 0 in the R33 probe).
-* New flops of the status load gate stand 85 to 135 um from their leaf in a
-  crowded region (R33); the fix stage gives a leaf whose arrival rose by
-  more than 0.15 ns a new leaf buffer on the same trunk, which adds clock
-  cells to the released tree, and the trunk must then be routed again by
-  the trunk pass. In R34 that pass left the trunk faulty (new leaf buffers
-  about 100 um from the trunk's leaf buffers, across a crowded region), and
-  the stage stopped; with each new leaf buffer beside the one it relieves
-  (R35) the pass still left 39 faults, since it routes the whole trunk again
-  on met3 and met4 after the main route has given its tracks to other
-  nets. R36 feeds the new buffers from the leaves they relieve, so that no
-  trunk changes, and the added stage takes clk_ring's skew to 0.800 ns:
-  the clk_ring skew cap is the open miss of release 1.2.
+* Electrical on release 1.2's database: R37's signoff failed electrical on
+  27 nets with new cells on them (runs/r37_eco12_fix_near_leaf.rst). The
+  electrical stage (make eco12-elec) splits them on the routed database;
+  it has run only as a trial outside make on R37's database, and its
+  report reader is not shown failing on a bad report.
+* Padding: R37's make checks read 2 misses (check_floorplan and
+  check_padding: two flops of the fix stage without the chip rule's free
+  site, each with a diode against it). R38 gives the rule's padding back
+  after the fix stage's room-giving legalization; not yet read by the
+  checks.
 * The fix stage's fault reader stops on a report line that it does not
   read, but no bad report in tests/cases shows it stopping.
 * The new flops' reset and the port move are made in the fix stage, after
@@ -277,9 +275,11 @@ Release 1.2:
   flow/eco12.tcl still has inline (eco12.tcl was left as R33 ran it, and
   should source the new file when it next changes); flow/eco12_fix.tcl
   repeats the end of flow/eco12.tcl (stubs, fill, supply check, summary)
-  and, in fix_buffer_source, eco12_scan::buffer_source; its split_trunks
-  dict is left empty since R36 feeds new buffers from leaves. The fix stage
-  was left as R36 ran it rather than changed after its run.
+  and, in fix_buffer_source, eco12_scan::buffer_source. This session's
+  change (duplicates --change --base 033af62) adds three pairs:
+  flow/eco12_elec.tcl repeats the fix stage's report reader and net split
+  (eco12_fix.tcl, about 30 lines, since the fix stage was left as R38 ran
+  it) and the stubs, fill and summary of eco12.tcl and eco.tcl.
 
 Release 1.1, and release 1.2 with it:
 
