@@ -85,6 +85,11 @@ proc elec_report_nets {block path} {
   return $found
 }
 
+proc elec_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc elec_violators {block path} {
   sta::redirect_file_begin $path
   report_check_types -max_slew -max_capacitance -violators
@@ -92,6 +97,10 @@ proc elec_violators {block path} {
   return [elec_report_nets $block $path]
 }
 
+# A slew of 1.2 ns in place of the 1.5 ns design limit, so that a net that
+# routing again makes a little slower is split too; capacitance keeps the
+# cells' own limits
+set_max_transition 1.2 [current_design]
 set over [elec_violators $block $::env(REPORTS_DIR)/6_0_eco12_elec_before.rpt]
 puts "eco12_elec: [dict size $over] nets over a slew or capacitance limit"
 
@@ -117,6 +126,7 @@ foreach name [dict keys $over] {
   set driver NULL
   set released_loads {}
   set new_loads {}
+  set diodes {}
   set macro 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -126,7 +136,7 @@ foreach name [dict keys $over] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      continue
+      lappend diodes $iterm
     } elseif {[dict exists $released_cells [$inst getName]]} {
       lappend released_loads $iterm
     } else {
@@ -149,6 +159,28 @@ foreach name [dict keys $over] {
     lappend left $name
     continue
   }
+  # A diode stands beside the load that it protects and goes with it: left
+  # on the driver's side, a trial on R37's database kept the whole wire
+  # there and the driver's slew at 6.69 ns
+  set staying [expr {$released_driver ? $released_loads : {}}]
+  set diodes_moved 0
+  foreach diode $diodes {
+    lassign [elec_center [$diode getInst]] dx dy
+    set best {}
+    foreach group {moving staying} {
+      foreach iterm [set $group] {
+        lassign [elec_center [$iterm getInst]] lx ly
+        set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $group]
+        }
+      }
+    }
+    if {[lindex $best 1] eq "moving"} {
+      lappend moving $diode
+      incr diodes_moved
+    }
+  }
   set cell   [odb::dbInst_create $block $buffer eco12_elec_split_$count]
   set output [odb::dbNet_create $block eco12_elec_split_${count}_net]
   incr count
@@ -158,15 +190,14 @@ foreach name [dict keys $over] {
     $iterm disconnect
     $iterm connect $output
   }
-  set box [[$driver getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [elec_center [$driver getInst]] x y
   $cell setLocation [expr {$x - [$buffer getWidth] / 2}] [expr {$y - [$buffer getHeight] / 2}]
   $cell setPlacementStatus PLACED
   dict set nets $name 1
   dict set nets [$output getName] 1
   puts "eco12_elec: net $name split by [$cell getName]: [expr {$released_driver ? "released" : "new"}] driver,\
-        [llength $released_loads] released and [llength $new_loads] new loads, [llength $moving] moved to the buffer"
+        [llength $released_loads] released and [llength $new_loads] new loads, [expr {[llength $moving] - $diodes_moved}] loads\
+        and $diodes_moved of [llength $diodes] diodes moved to the buffer"
 }
 puts "eco12_elec: $count nets split, [llength $left] over a limit left as they are: [lrange $left 0 19]"
 
