@@ -49,5 +49,6 @@ that a stage's repair read before its route, not one after it.
    R35    670025d    1.2 fix stage, stopped   +0.22 est.  not read    +0.06 est.   n/a         n/a    not read      r35
    R36    8ad00b5    1.2 fix stage, GDS       +0.218      not read    +0.026       n/a         0      not read      r36
    R37    3bb1768    1.2 fix stage, signoff   +0.218      0           +0.057       n/a         0      2,383,846     r37
+   R38    291af94    1.2 fix stage, GDS       +0.217      not read    +0.071       n/a         0      2,383,937     r38
    R39    2fc472a    1.2 electrical, trial    +0.217      not read    +0.056       n/a         0      not read      r39
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========
