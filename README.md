@@ -54,11 +54,18 @@ stages on release 1.1's final database:
   driver. Its database is release 1.2's final database, which
   signoff/pma_rx_r12.toml and make checks FINAL_VARIANT=eco12elec read.
 
-R38 (commit 291af94) runs the fix stage again with the padding given back
-and the repair on placement estimates; the electrical stage had not run on
-it when this was written, and no signoff run, views or release build exist
-for release 1.2 yet. The figures above come from runs R33 and R37, each
-with its record in runs/ (R34 to R36 are the fix stage's earlier attempts).
+R38 (commit 291af94, runs/r38_eco12_fix_padding.rst) ran the fix stage
+again with the padding given back: 0 router faults, 0 antenna nets,
+check_padding and check_floorplan 0 misses, clk_ring skew 0.588 ns (12 ps
+inside the cap: a status load leaf routed later than in R37). A trial of
+the electrical stage on R37's database (R39, outside make,
+runs/r39_eco12_elec_trial.rst) left 5 of 27 nets over a limit, 4 of them
+from diodes left on the driver's side, which commit 8e9beab moves with
+their loads. R40, the electrical stage on R38's database at commit
+f47b029, was running when this was written; no signoff run on a release
+1.2 database has passed, and no views or release build exist for release
+1.2 yet. The figures above come from runs R33 and R37 to R39, each with
+its record in runs/ (R34 to R36 are the fix stage's earlier attempts).
 Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
@@ -258,11 +265,13 @@ Release 1.2:
   electrical stage (make eco12-elec) splits them on the routed database;
   it has run only as a trial outside make on R37's database, and its
   report reader is not shown failing on a bad report.
-* Padding: R37's make checks read 2 misses (check_floorplan and
-  check_padding: two flops of the fix stage without the chip rule's free
-  site, each with a diode against it). R38 gives the rule's padding back
-  after the fix stage's room-giving legalization; not yet read by the
-  checks.
+* The electrical stage places each split buffer beside the driver, which
+  serves a driver over its capacitance limit but not a long wire to a
+  single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
+  placed along a wire.
+* The fix stage's leaf moves do not hold the leaves' routes: the same
+  moves gave clk_ring 0.374 ns of skew in R37 and 0.588 ns in R38, where
+  leaf clknet_3_7 routed to 2.775 ns.
 * The fix stage's fault reader stops on a report line that it does not
   read, but no bad report in tests/cases shows it stopping.
 * The new flops' reset and the port move are made in the fix stage, after
