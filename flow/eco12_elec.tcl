@@ -235,6 +235,48 @@ set report $::env(REPORTS_DIR)/6_0_eco12_elec_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set rounds [eco12_antenna_rounds $block nets $report]
 
+# A fault that the router's passes leave (R40: one met3 spacing between
+# VSS and a split net's wire, from the tenth pass on) gets its signal nets
+# routed again from a new global route, up to twice
+proc elec_fault_nets {block path} {
+  set names [dict create]
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+for {set try 1} {$try <= 2} {incr try} {
+  set faulty [elec_fault_nets $block $report]
+  if {![llength $faulty]} {
+    break
+  }
+  puts "eco12_elec: faults left on [llength $faulty] signal nets, routed again (try $try): [lrange $faulty 0 9]"
+  reserved_blockages_lift
+  global_route -start_incremental
+  foreach name $faulty {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set nets $name 1
+  }
+  global_route -end_incremental -congestion_iterations 30 -allow_congestion
+  reserved_blockages_restore
+  clock_trunk::restore $block
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+write_db $::env(RESULTS_DIR)/6_0_eco12_elec_routed.odb
+
 set antennas [check_antennas]
 puts "eco12_elec: $antennas nets break an antenna rule on the SRAM routing copy"
 sram_pin_access::swap_to_kit
