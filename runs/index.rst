@@ -51,4 +51,5 @@ that a stage's repair read before its route, not one after it.
    R37    3bb1768    1.2 fix stage, signoff   +0.218      0           +0.057       n/a         0      2,383,846     r37
    R38    291af94    1.2 fix stage, GDS       +0.217      not read    +0.071       n/a         0      2,383,937     r38
    R39    2fc472a    1.2 electrical, trial    +0.217      not read    +0.056       n/a         0      not read      r39
+   R40    f47b029    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r40
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

@@ -62,10 +62,14 @@ the electrical stage on R37's database (R39, outside make,
 runs/r39_eco12_elec_trial.rst) left 5 of 27 nets over a limit, 4 of them
 from diodes left on the driver's side, which commit 8e9beab moves with
 their loads. R40, the electrical stage on R38's database at commit
-f47b029, was running when this was written; no signoff run on a release
-1.2 database has passed, and no views or release build exist for release
-1.2 yet. The figures above come from runs R33 and R37 to R39, each with
-its record in runs/ (R34 to R36 are the fix stage's earlier attempts).
+f47b029 (runs/r40_eco12_elec_fault.rst), split 61 of 80 nets over its
+limits, left 0 antenna nets and all trunks held, and stopped on one met3
+spacing fault between VSS and a split released net that the router's
+passes kept; commit eb3540a routes such a net again from a new global
+route and has not run. No signoff run on a release 1.2 database has
+passed, and no views or release build exist for release 1.2 yet. The
+figures above come from runs R33 and R37 to R40, each with its record in
+runs/ (R34 to R36 are the fix stage's earlier attempts).
 Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
@@ -263,8 +267,10 @@ Release 1.2:
 * Electrical on release 1.2's database: R37's signoff failed electrical on
   27 nets with new cells on them (runs/r37_eco12_fix_near_leaf.rst). The
   electrical stage (make eco12-elec) splits them on the routed database;
-  it has run only as a trial outside make on R37's database, and its
-  report reader is not shown failing on a bad report.
+  a trial outside make on R37's database (R39) left 5 nets over a limit,
+  and its first run in make (R40) stopped on one router fault, so no
+  database of it has been checked. Its report reader and fault reader are
+  not shown failing on a bad report.
 * The electrical stage places each split buffer beside the driver, which
   serves a driver over its capacitance limit but not a long wire to a
   single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
