@@ -174,10 +174,10 @@ It runs four legs side by side and prints `N passed, N failed`:
   lock,design,bench,mutants,coverage`, and `make crossing-hold-r11`, which
   must see the change's crossing test fail on release 1.1's RTL
 
-On a clean clone with an empty HOME, at commit fc6a9d0, CI passed all four
-legs in 1,014 s on the machine's 15 cores; at fe87733 it took 864 s and at
-881e3e3 843 s. The commits after fc6a9d0 change only documents and a
-picture.
+On a clean clone with an empty HOME, CI passed all four legs at commit
+eb3540a in 1,386 s (beside a flow run on 8 of the 15 cores), at f47b029 in
+1,031 s and at f98f11d in 1,009 s. The commits after eb3540a change only
+documents and run records.
 
 ## Build
 
