@@ -215,7 +215,7 @@ build/ is a work folder that the flow fills and that is never committed.
 * The clk_ring skew cap on the change's database: the fix stage moves the
   new flops of a late status load leaf to the nearest leaf of their gate,
   beside a released sink, and adds no clock cell (R37: 0.374 ns against the
-  0.6 ns cap; R33 0.716, R36 0.800).
+  0.6 ns cap; R38, with the same moves, 0.588 ns; R33 0.716, R36 0.800).
 * [frozen] names each exception, written by make r12-frozen
   (flow/r12_frozen.py) from the build's lists: the 516 swept cells, the
   145 new flops and 2 new lockup latches. signoff's frozen passed 7 of 7
@@ -291,10 +291,20 @@ Release 1.2:
   should source the new file when it next changes); flow/eco12_fix.tcl
   repeats the end of flow/eco12.tcl (stubs, fill, supply check, summary)
   and, in fix_buffer_source, eco12_scan::buffer_source. This session's
-  change (duplicates --change --base 033af62) adds three pairs:
-  flow/eco12_elec.tcl repeats the fix stage's report reader and net split
-  (eco12_fix.tcl, about 30 lines, since the fix stage was left as R38 ran
-  it) and the stubs, fill and summary of eco12.tcl and eco.tcl.
+  change (duplicates --change --base 033af62, read through) adds three
+  pairs: flow/eco12_elec.tcl:55-85 repeats the report reader and net split
+  of flow/eco12_fix.tcl:390-420 (and 8 shorter runs of them), and
+  flow/eco12_elec.tcl:283-306 the stubs, fill, supply check and summary of
+  flow/eco12.tcl:450-478 and flow/eco.tcl:259-281. The fix stage was left
+  as R38 ran it, so that R38's database stays the product of the
+  committed script; the shared pieces should move to one file when the fix
+  stage next changes.
+* A fix at the wrong depth, left in place: the fix stage's split of shared
+  nets and its repair read placement wire estimates, which put routed
+  loads at a third of what R37's extraction read, so they reached 2 of the
+  27 nets. The electrical stage, on the routed extraction, does that job;
+  the fix stage's split (eco12_fix_split_*) is redundant with it and
+  should go when the fix stage next runs, which also removes pair D1.
 
 Release 1.1, and release 1.2 with it:
 
