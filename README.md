@@ -304,7 +304,8 @@ Release 1.2:
   loads at a third of what R37's extraction read, so they reached 2 of the
   27 nets. The electrical stage, on the routed extraction, does that job;
   the fix stage's split (eco12_fix_split_*) is redundant with it and
-  should go when the fix stage next runs, which also removes pair D1.
+  should go when the fix stage next runs, which also removes the first
+  of those pairs.
 
 Release 1.1, and release 1.2 with it:
 
