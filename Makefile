@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          OPENSTA_EXE=$(shell command -v sta) \
          KLAYOUT_CMD=$(shell command -v klayout)
 
-.PHONY: synth floorplan place cts grt-step route final eco signoff checks ci-flow floorplan-check-bad checks-bad eco-slew-bad sram-views sram-trial views clean-flow
+.PHONY: synth floorplan place cts grt-step route final eco signoff checks ci-flow floorplan-check-bad checks-bad eco-slew-bad eco12-readers-bad sram-views sram-trial views clean-flow
 
 # ----------------------------------------------------------------------------
 # Chip rules and SRAM views
@@ -267,6 +267,7 @@ ci-flow: sram-views
 	$(MAKE) --no-print-directory floorplan-check-bad
 	$(MAKE) --no-print-directory checks-bad
 	$(MAKE) --no-print-directory eco-slew-bad
+	$(MAKE) --no-print-directory eco12-readers-bad
 	signoff run signoff/pma_rx.toml --early $(CI_PLACED) --out $(ROOT)/build/signoff/early
 
 # The floorplan check must fail on a floorplan with one fault of each kind,
@@ -318,6 +319,14 @@ eco-slew-bad:
 	mkdir -p $(CI_LOGS)
 	PMA_RX_ROOT=$(ROOT) openroad -no_init -exit $(CASES)/eco_slew_bad/check_parse.tcl > $(CI_LOGS)/eco_slew_bad.log 2>&1
 	grep 'eco_slew_bad: the wrapped line stopped the parser' $(CI_LOGS)/eco_slew_bad.log
+
+# The report readers of release 1.2's fix and electrical stages must stop on
+# a line that they do not read: a fault with its layer written in another
+# form, and a violator's pin name wrapped onto its own line
+eco12-readers-bad:
+	mkdir -p $(CI_LOGS)
+	PMA_RX_ROOT=$(ROOT) openroad -no_init -exit $(CASES)/eco12_readers_bad/check_readers.tcl > $(CI_LOGS)/eco12_readers_bad.log 2>&1
+	grep 'eco12_readers_bad: every reader stopped on its bad line' $(CI_LOGS)/eco12_readers_bad.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views

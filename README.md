@@ -167,7 +167,9 @@ It runs four legs side by side and prints `N passed, N failed`:
   constraint matches nothing, the macro and supply checks, the floorplan
   check on the floorplan and the placed block and on its bad cases, every
   check of the final layout on its bad case (`make checks-bad`), the ECO
-  slew step on its bad report (`make eco-slew-bad`), and
+  slew step on its bad report (`make eco-slew-bad`), the report readers
+  of release 1.2's fix and electrical stages on theirs (`make
+  eco12-readers-bad`), and
   `signoff run --early` on the placed database
 * release 1.2: `make eco-src` (the patched copy and its vector cases), the
   patched model's tests, `signoff run signoff/pma_rx_r12.toml --only
@@ -204,6 +206,14 @@ build/ is a work folder that the flow fills and that is never committed.
 
 ## Closed in the latest pass
 
+* The report readers of release 1.2's fix and electrical stages (the fix
+  stage's fault reader and violator reader, the electrical stage's
+  violator reader) are each shown stopping on a line that they do not
+  read: make eco12-readers-bad, in ci-flow, takes each reader from its
+  stage's script as committed and runs it on tests/cases/eco12_readers_bad
+  (a fault with its layer written in another form, a violator's pin name
+  wrapped onto its own line). With the good fault report put in place of
+  the bad one, the check reads 1 miss and exits 1.
 * The ECO slew step stops on a timing report line that names a violation
   in a form that it does not read, where it passed over such a line
   (make eco-slew-bad shows the stop; run R28 rebuilt release 1.1 with it).
@@ -269,8 +279,7 @@ Release 1.2:
   electrical stage (make eco12-elec) splits them on the routed database;
   a trial outside make on R37's database (R39) left 5 nets over a limit,
   and its first run in make (R40) stopped on one router fault, so no
-  database of it has been checked. Its report reader and fault reader are
-  not shown failing on a bad report.
+  database of it has been checked.
 * The electrical stage places each split buffer beside the driver, which
   serves a driver over its capacitance limit but not a long wire to a
   single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
@@ -278,8 +287,6 @@ Release 1.2:
 * The fix stage's leaf moves do not hold the leaves' routes: the same
   moves gave clk_ring 0.374 ns of skew in R37 and 0.588 ns in R38, where
   leaf clknet_3_7 routed to 2.775 ns.
-* The fix stage's fault reader stops on a report line that it does not
-  read, but no bad report in tests/cases shows it stopping.
 * The new flops' reset and the port move are made in the fix stage, after
   the ECO stage's route; the ECO stage itself still joins resets at the
   root.
