@@ -30,6 +30,7 @@ source $::env(PMA_RX_ROOT)/flow/clock_trunk_hold.tcl
 source $::env(PMA_RX_ROOT)/flow/sram_pin_access.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_place.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_antenna.tcl
+source $::env(PMA_RX_ROOT)/flow/eco12_faults.tcl
 
 clock_trunk::load $::env(RESULTS_DIR)/5_2_trunks.wires
 
@@ -235,35 +236,41 @@ set report $::env(REPORTS_DIR)/6_0_eco12_elec_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set rounds [eco12_antenna_rounds $block nets $report]
 
-# A fault that the router's passes leave (R40: one met3 spacing between
-# VSS and a split net's wire, from the tenth pass on) gets its signal nets
-# routed again from a new global route, up to twice
-proc elec_fault_nets {block path} {
-  set names [dict create]
-  set channel [open $path]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {net:\S+} $sources] {
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-          dict set names $name 1
-        }
+# A fault that the router's passes leave stays where it is when its nets
+# are only routed again: R40 and R41 kept one met3 spacing between a VSS
+# via stack and the wire of a released net into the pin of a new nand4
+# beside it, through two antenna rounds and, in R41, two new global routes
+# of the net. Each try moves the new cells within 2 um of a fault away from
+# it (eco12_faults::movers and move: no clock cell, no released cell) and
+# routes again their nets and the faults' signal nets, up to twice.
+for {set try 1} {$try <= 2} {incr try} {
+  set faults [eco12_faults::read $report]
+  if {![llength $faults]} {
+    break
+  }
+  set faulty [dict create]
+  foreach fault $faults {
+    foreach name [lindex $fault 1] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set faulty $name 1
       }
     }
   }
-  close $channel
-  return [dict keys $names]
-}
-for {set try 1} {$try <= 2} {incr try} {
-  set faulty [elec_fault_nets $block $report]
-  if {![llength $faulty]} {
-    break
-  }
-  puts "eco12_elec: faults left on [llength $faulty] signal nets, routed again (try $try): [lrange $faulty 0 9]"
+  set movers [eco12_faults::movers $block $faults $released_cells 2]
   reserved_blockages_lift
   global_route -start_incremental
-  foreach name $faulty {
+  if {[dict size $movers]} {
+    foreach name [eco12_faults::move $block $movers] {
+      dict set faulty $name 1
+    }
+  }
+  puts "eco12_elec: [llength $faults] faults left, [dict size $movers] new cells moved away: [lrange [dict keys $movers] 0 9];\
+        [dict size $faulty] signal nets routed again (try $try): [lrange [dict keys $faulty] 0 9]"
+  foreach name [dict keys $faulty] {
+    if {[dict exists $trunks $name]} {
+      error "eco12_elec: trunk $name would be routed again"
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -274,7 +281,9 @@ for {set try 1} {$try <= 2} {incr try} {
   reserved_blockages_restore
   clock_trunk::restore $block
   detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  incr rounds [eco12_antenna_rounds $block nets $report]
 }
+check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_0_eco12_elec_routed.odb
 
 set antennas [check_antennas]

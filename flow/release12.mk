@@ -190,7 +190,7 @@ eco12-fix: $(R12_FIX)/6_final.odb
 R12_ELEC = $(call RESULTS,eco12elec)
 
 $(R12_ELEC)/6_final.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl $(ROOT)/flow/eco12_place.tcl \
-                         $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_timing.tcl
+                         $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_faults.tcl $(ROOT)/flow/eco12_timing.tcl
 	rm -rf $(call VARIANT,eco12elec)
 	mkdir -p $(call VARIANT,eco12elec)
 	cp $(R12_FIX)/6_final.odb $(R12_ELEC)/6_0_elec_in.odb

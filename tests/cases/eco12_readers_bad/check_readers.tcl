@@ -29,15 +29,18 @@ set cases $root/tests/cases/eco12_readers_bad
 stage_proc $root/flow/eco12_fix.tcl read_faults
 stage_proc $root/flow/eco12_fix.tcl fix_report_nets
 stage_proc $root/flow/eco12_elec.tcl elec_report_nets
+source $root/flow/eco12_faults.tcl
 
 set misses 0
 
 # The good fault report reads as two faults, so that the bad one differs
 # from it in the one line alone
-set faults [read_faults $cases/faults_good.rpt]
-if {[llength $faults] != 2 || [lindex $faults 1 6] ne "met3"} {
-  puts "check_readers: the good fault report read as: $faults"
-  incr misses
+foreach reader {read_faults eco12_faults::read} {
+  set faults [$reader $cases/faults_good.rpt]
+  if {[llength $faults] != 2 || [lindex $faults 1 6] ne "met3"} {
+    puts "check_readers: $reader read the good fault report as: $faults"
+    incr misses
+  }
 }
 
 # Each case: the command, and the message that it must stop with. The
@@ -45,6 +48,7 @@ if {[llength $faults] != 2 || [lindex $faults 1 6] ne "met3"} {
 # up, so they need no database ("NULL" stands in for the block).
 foreach {command pattern} [list \
     [list read_faults $cases/faults_bad.rpt] "eco12_fix: line of * not read: *layer met3" \
+    [list eco12_faults::read $cases/faults_bad.rpt] "eco12_faults: line of * not read: *layer met3" \
     [list fix_report_nets NULL $cases/violators_wrapped.rpt] "eco12_fix: line of * not read: *(VIOLATED)" \
     [list elec_report_nets NULL $cases/violators_wrapped.rpt] "eco12_elec: line of * not read: *(VIOLATED)"] {
   if {[catch {{*}$command} message]} {
