@@ -52,4 +52,6 @@ that a stage's repair read before its route, not one after it.
    R38    291af94    1.2 fix stage, GDS       +0.217      not read    +0.071       n/a         0      2,383,937     r38
    R39    2fc472a    1.2 electrical, trial    +0.217      not read    +0.056       n/a         0      not read      r39
    R40    f47b029    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r40
+   R41    d76c3b0    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r41
+   R42    975cc3e    1.2 electrical, trial    not read    not read    not read     n/a         0      not read      r42
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========
