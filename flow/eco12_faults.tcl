@@ -30,23 +30,20 @@ proc eco12_faults::read {path} {
   return $faults
 }
 
-# New cells within $margin um of a fault, as a dict of name to the x of the
-# fault's centre in database units. A cell of release 1.1 ($released), a
-# macro, a cell that is not PLACED (clock cells are FIRM, tap cells LOCKED)
-# and a cell with a clock pin or a pin on a clock net stay.
+# New cells within $margin um of a fault, as a dict of name to the fault's
+# box with that margin in database units. A cell of release 1.1
+# ($released), a macro, a cell that is not PLACED (clock cells are FIRM,
+# tap cells LOCKED) and a cell with a clock pin or a pin on a clock net
+# stay.
 proc eco12_faults::movers {block faults released margin} {
   set dbu [$block getDbUnitsPerMicron]
   set movers [dict create]
   foreach fault $faults {
     lassign $fault type names x0 y0 x1 y1 layer
-    set bx0 [expr {round(($x0 - $margin) * $dbu)}]
-    set by0 [expr {round(($y0 - $margin) * $dbu)}]
-    set bx1 [expr {round(($x1 + $margin) * $dbu)}]
-    set by1 [expr {round(($y1 + $margin) * $dbu)}]
-    set centre [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+    set near [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+                   [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
     foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} {
+      if {![overlaps [$inst getBBox] $near]} {
         continue
       }
       if {[dict exists $released [$inst getName]] || [[$inst getMaster] isBlock]
@@ -61,27 +58,57 @@ proc eco12_faults::movers {block faults released margin} {
         }
       }
       if {!$clocked} {
-        dict set movers [$inst getName] $centre
+        dict set movers [$inst getName] $near
       }
     }
   }
   return $movers
 }
 
-# Moves each mover by its width and 2 um along its row, away from the
-# centre of its fault, then legalizes the movers alone (every other placed
-# cell LOCKED). Returns the signal nets of the movers. Stops if a cell
-# other than a mover moved.
+proc eco12_faults::overlaps {box near} {
+  lassign $near x0 y0 x1 y1
+  expr {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1}
+}
+
+# Moves each mover out of its fault's box: along its row, away from the
+# box's centre, by 1, 2, 3 and 4 times its width and 2 um, then the same
+# to the other side, legalizing it alone (every other placed cell LOCKED)
+# after each step until it stands clear of the box. In R43 a single shift
+# let the legalizer put a cell back on its own sites, the nearest free
+# ones, and the fault stayed. A mover that no step clears is left where
+# the last step put it, and the stage's route judges it. Returns the
+# signal nets of the movers. Stops if a cell other than a mover moved.
 proc eco12_faults::move {block movers} {
   set dbu [$block getDbUnitsPerMicron]
   set start [eco12_place::record $block]
-  dict for {name centre} $movers {
+  dict for {name near} $movers {
     set inst [$block findInst $name]
     set box [$inst getBBox]
-    set side [expr {([$box xMin] + [$box xMax]) / 2 >= $centre ? 1 : -1}]
-    $inst setLocation [expr {[$box xMin] + $side * ([$box getDX] + 2 * $dbu)}] [$box yMin]
+    set x [$box xMin]
+    set y [$box yMin]
+    set step [expr {[$box getDX] + 2 * $dbu}]
+    set centre [expr {([lindex $near 0] + [lindex $near 2]) / 2}]
+    set side [expr {($x + [$box xMax]) / 2 >= $centre ? 1 : -1}]
+    set clear 0
+    foreach direction [list $side [expr {-$side}]] {
+      foreach k {1 2 3 4} {
+        $inst setLocation [expr {$x + $direction * $k * $step}] $y
+        eco12_place::legalize $block [dict remove [eco12_place::record $block] $name]
+        if {![overlaps [$inst getBBox] $near]} {
+          set clear 1
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+    }
+    set now [$inst getBBox]
+    puts [format "eco12_faults: %s from %.2f %.2f to %.2f %.2f, %s" $name \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+          [expr {double([$now xMin]) / $dbu}] [expr {double([$now yMin]) / $dbu}] \
+          [expr {$clear ? "clear of its fault" : "not clear of its fault"}]]
   }
-  eco12_place::legalize $block [dict remove $start {*}[dict keys $movers]]
   lassign [eco12_place::changed $block $start] moved resized removed
   foreach name [concat $moved $resized $removed] {
     if {![dict exists $movers $name]} {
@@ -89,7 +116,7 @@ proc eco12_faults::move {block movers} {
     }
   }
   set nets [dict create]
-  dict for {name centre} $movers {
+  dict for {name near} $movers {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
