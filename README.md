@@ -65,11 +65,20 @@ their loads. R40, the electrical stage on R38's database at commit
 f47b029 (runs/r40_eco12_elec_fault.rst), split 61 of 80 nets over its
 limits, left 0 antenna nets and all trunks held, and stopped on one met3
 spacing fault between VSS and a split released net that the router's
-passes kept; commit eb3540a routes such a net again from a new global
-route and has not run. No signoff run on a release 1.2 database has
-passed, and no views or release build exist for release 1.2 yet. The
-figures above come from runs R33 and R37 to R40, each with its record in
-runs/ (R34 to R36 are the fix stage's earlier attempts).
+passes kept. R41 (commit d76c3b0, runs/r41_eco12_elec_tries.rst)
+repeated R40 pass for pass and kept the fault through two new global
+routes of the net: it lies at the corner of a VSS via stack's met3 pad,
+beside the pin of a new nand4 that the net enters. Moving the new cells
+beside the fault cleared it in a trial on R41's routed database (R42,
+runs/r42_eco12_elec_fault_trial.rst: 0 faults, 0 antenna nets). R43, the
+stage with one shift per cell (commit 975cc3e,
+runs/r43_eco12_elec_move.rst), kept the fault after its first try, since
+the legalizer put the cells back on their own sites; commit 4ef4d47 steps
+each cell until it stands clear of the fault, and has not run in the
+stage. No signoff run on a release 1.2 database has passed, and no views
+or release build exist for release 1.2 yet. The figures above come from
+runs R33 and R37 to R43, each with its record in runs/ (R34 to R36 are
+the fix stage's earlier attempts).
 Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
@@ -278,8 +287,11 @@ Release 1.2:
   27 nets with new cells on them (runs/r37_eco12_fix_near_leaf.rst). The
   electrical stage (make eco12-elec) splits them on the routed database;
   a trial outside make on R37's database (R39) left 5 nets over a limit,
-  and its first run in make (R40) stopped on one router fault, so no
-  database of it has been checked.
+  and its runs in make (R40, R41, R43) kept one router fault, so no
+  database of it has been checked. Its fault tries move new cells only:
+  a fault that no new cell stands beside is routed again and nothing
+  more, and a cell that no step clears of its fault stays where the last
+  step put it.
 * The electrical stage places each split buffer beside the driver, which
   serves a driver over its capacitance limit but not a long wire to a
   single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
@@ -305,7 +317,8 @@ Release 1.2:
   flow/eco12.tcl:450-478 and flow/eco.tcl:259-281. The fix stage was left
   as R38 ran it, so that R38's database stays the product of the
   committed script; the shared pieces should move to one file when the fix
-  stage next changes.
+  stage next changes. flow/eco12_faults.tcl (eco12_faults::read) repeats
+  the fix stage's read_faults in the same way, and should replace it then.
 * A fix at the wrong depth, left in place: the fix stage's split of shared
   nets and its repair read placement wire estimates, which put routed
   loads at a third of what R37's extraction read, so they reached 2 of the
