@@ -1,13 +1,14 @@
 ==========================================================
-R43 Release 1.2 Electrical Stage with Fault Moves, Running
+R43 Release 1.2 Electrical Stage with Fault Moves, Stopped
 ==========================================================
 
 R43 runs the electrical stage (make eco12-elec NUM_CORES=8) at commit
 975cc3e, from 04:14, on R38's final database, beside the release build of
 release 1.2 (the record of that build is still to come). Its log
 (/var/cache/pma_rx/r43_elec.log on the machine) was read at 06:52, while
-its second fault try ran; the stage had not ended at this record's
-commit, so it has no result here.
+its second fault try ran, and the run was then stopped, since commit
+4ef4d47 had replaced the single shift that both its tries make. It wrote
+no routed or filled database.
 
 Read so far::
 
@@ -33,5 +34,6 @@ each side in turn, and legalizes it alone after each step until it stands
 clear of the fault's 2 um box. A probe of that step outside make on R41's
 routed database (no route) moved eco12_c1027 from (1261.32, 900.32) to
 (1247.52, 903.04) in three steps and eco12_c1033 from (1264.54, 900.32) to
-(1271.44, 897.60) in two, both clear of the box; the stage with it has not
-run.
+(1271.44, 897.60) in two, both clear of the box. R44, the stage with it
+(make eco12-elec NUM_CORES=8 at commit b8343db, from 06:52), was running
+at the end of this session.
