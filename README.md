@@ -78,8 +78,9 @@ its second; commit 4ef4d47 steps each cell until it stands clear of the
 fault, and R44, the stage with it, was still running when this session
 ended. A release build of release 1.2 (make signoff NUM_CORES=8 in a
 clean clone at d76c3b0 with an empty build folder under /var/cache,
-fast-forwarded to 4ef4d47 during its release 1.2 ECO stage, which changes
-no stage before the electrical one) had built release 1.1 and run its ECO
+fast-forwarded to a0facdc while release 1.1's final report ran and to
+4ef4d47 during release 1.2's ECO stage; neither changes a stage before
+the electrical one) had built release 1.1 and run its ECO
 stage and was in release 1.2's ECO stage at the end of this session; it
 has no record yet. No signoff run on a release 1.2 database has passed, and no views
 or release build exist for release 1.2 yet. The figures above come from
