@@ -193,9 +193,9 @@ It runs four legs side by side and prints `N passed, N failed`:
   must see the change's crossing test fail on release 1.1's RTL
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
-eb3540a in 1,386 s (beside a flow run on 8 of the 15 cores), at f47b029 in
-1,031 s and at f98f11d in 1,009 s. The commits after eb3540a change only
-documents and run records.
+4ef4d47 in 1,183 s (beside two flow runs of 8 threads each), at eb3540a
+in 1,386 s, at f47b029 in 1,031 s and at f98f11d in 1,009 s. The commits
+after 4ef4d47 change only documents and run records.
 
 ## Build
 
