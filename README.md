@@ -72,8 +72,9 @@ beside the pin of a new nand4 that the net enters. Moving the new cells
 beside the fault cleared it in a trial on R41's routed database (R42,
 runs/r42_eco12_elec_fault_trial.rst: 0 faults, 0 antenna nets). R43, the
 stage with one shift per cell (commit 975cc3e,
-runs/r43_eco12_elec_move.rst), kept the fault after its first try, since
-the legalizer put the cells back on their own sites, and was stopped in
+runs/r43_eco12_elec_move.rst), kept the fault at the same place after its
+first try, most likely because the legalizer put the cells back on their
+own sites (its database was not read to confirm it), and was stopped in
 its second; commit 4ef4d47 steps each cell until it stands clear of the
 fault, and R44, the stage with it, was still running when this session
 ended. A release build of release 1.2 (make signoff NUM_CORES=8 in a
@@ -82,8 +83,8 @@ fast-forwarded to a0facdc while release 1.1's final report ran and to
 4ef4d47 during release 1.2's ECO stage; neither changes a stage before
 the electrical one) had built release 1.1 and run its ECO
 stage and was in release 1.2's ECO stage at the end of this session; it
-has no record yet. No signoff run on a release 1.2 database has passed, and no views
-or release build exist for release 1.2 yet. The figures above come from
+has no record yet. No signoff run on a release 1.2 database has passed,
+and no views or finished release build exist for release 1.2 yet. The figures above come from
 runs R33 and R37 to R43, each with its record in runs/ (R34 to R36 are
 the fix stage's earlier attempts).
 Release 1.1 stays the signed-off release.
