@@ -7,9 +7,12 @@ d76c3b0 from 01:29 to 03:21, on R38's final database, with the retry that
 commit eb3540a added: a fault that the route and the antenna rounds leave
 gets its signal nets routed again from a new global route, up to twice. It
 stopped at its last check with the same router fault as R40, so it wrote
-no filled database, and no timing, checks, signoff run or layout picture
-exist for it. Its routed database (6_0_eco12_elec_routed.odb) was kept
-for the trial R42.
+no filled database, and no timing, checks or signoff run exist for it.
+Its routed database (6_0_eco12_elec_routed.odb) was kept for the trial
+R42, and the layout picture is of that database (r41_eco12_elec_routed.png,
+scripts/layout_picture.tcl, with the 61 split buffers and the two cells
+beside the fault, eco12_c1027 and eco12_c1033, in green in the status
+region at the centre; no fill, since the stage stopped before it).
 
 From its log (/var/cache/pma_rx/r41_elec.log on the machine, not kept in
 the repository)::

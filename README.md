@@ -230,7 +230,8 @@ build/ is a work folder that the flow fills and that is never committed.
   stage's script as committed and runs it on tests/cases/eco12_readers_bad
   (a fault with its layer written in another form, a violator's pin name
   wrapped onto its own line). With the good fault report put in place of
-  the bad one, the check reads 1 miss and exits 1.
+  the bad one, the check reads its misses and exits 1 (commits 700c58b and
+  975cc3e; CI passed with it at 4ef4d47).
 * The ECO slew step stops on a timing report line that names a violation
   in a form that it does not read, where it passed over such a line
   (make eco-slew-bad shows the stop; run R28 rebuilt release 1.1 with it).
@@ -299,7 +300,10 @@ Release 1.2:
   database of it has been checked. Its fault tries move new cells only:
   a fault that no new cell stands beside is routed again and nothing
   more, and a cell that no step clears of its fault stays where the last
-  step put it.
+  step put it. They are a fix after the route, not at the depth of the
+  cause: the ECO and fix stages place new cells with no regard for the
+  supply via stacks, and R40 to R43's fault is a new cell's pin beside
+  one (commits 975cc3e and 4ef4d47, runs R41 to R43).
 * The electrical stage places each split buffer beside the driver, which
   serves a driver over its capacitance limit but not a long wire to a
   single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
