@@ -34,14 +34,7 @@ source $::env(PMA_RX_ROOT)/flow/eco12_faults.tcl
 
 clock_trunk::load $::env(RESULTS_DIR)/5_2_trunks.wires
 
-# Cells of release 1.1's final database
-set released [odb::dbDatabase_create]
-odb::read_db $released $::env(RESULTS_DIR)/6_0_eco_in.odb
-set released_cells [dict create]
-foreach inst [[[$released getChip] getBlock] getInsts] {
-  dict set released_cells [$inst getName] 1
-}
-odb::dbDatabase_destroy $released
+set released_cells [eco12_faults::released $::env(RESULTS_DIR)/6_0_eco_in.odb]
 
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_elec_in_$corner.spef
@@ -236,93 +229,22 @@ set report $::env(REPORTS_DIR)/6_0_eco12_elec_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set rounds [eco12_antenna_rounds $block nets $report]
 
-# A fault that the router's passes leave stays where it is when its nets
-# are only routed again: R40 and R41 kept one met3 spacing between a VSS
-# via stack and the wire of a released net into the pin of a new nand4
-# beside it, through two antenna rounds and, in R41, two new global routes
-# of the net. Each try moves the new cells within 2 um of a fault away from
-# it (eco12_faults::movers and move: no clock cell, no released cell) and
-# routes again their nets and the faults' signal nets, up to twice.
-for {set try 1} {$try <= 2} {incr try} {
-  set faults [eco12_faults::read $report]
-  if {![llength $faults]} {
-    break
-  }
-  set faulty [dict create]
-  foreach fault $faults {
-    foreach name [lindex $fault 1] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-        dict set faulty $name 1
-      }
-    }
-  }
-  set movers [eco12_faults::movers $block $faults $released_cells 2]
-  reserved_blockages_lift
-  global_route -start_incremental
-  if {[dict size $movers]} {
-    foreach name [eco12_faults::move $block $movers] {
-      dict set faulty $name 1
-    }
-  }
-  puts "eco12_elec: [llength $faults] faults left, [dict size $movers] new cells moved away: [lrange [dict keys $movers] 0 9];\
-        [dict size $faulty] signal nets routed again (try $try): [lrange [dict keys $faulty] 0 9]"
-  foreach name [dict keys $faulty] {
-    if {[dict exists $trunks $name]} {
-      error "eco12_elec: trunk $name would be routed again"
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set nets $name 1
-  }
-  global_route -end_incremental -congestion_iterations 30 -allow_congestion
-  reserved_blockages_restore
-  clock_trunk::restore $block
-  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  incr rounds [eco12_antenna_rounds $block nets $report]
-}
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_0_eco12_elec_routed.odb
-
-set antennas [check_antennas]
-puts "eco12_elec: $antennas nets break an antenna rule on the SRAM routing copy"
-sram_pin_access::swap_to_kit
-set kit_antennas [check_antennas]
-sram_pin_access::swap_to_access
-puts "eco12_elec: $kit_antennas nets break an antenna rule on the kit's SRAM abstract"
-clock_trunk::verify $block
-
-# ----------------------------------------------------------------------------
-# Stubs, fill and summary
-# ----------------------------------------------------------------------------
-
-sram_pin_access::draw [dict keys $nets]
-filler_placement $::env(FILL_CELLS)
-global_connect
-sram_pin_access::swap_to_kit
-check_placement -verbose
-foreach net {VDD VSS} {
-  check_power_grid -net $net -dont_require_terminals
-}
-
-set open 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    puts "eco12_elec: [$net getName] has no wire"
-    incr open
-  }
-}
+# The router of this session keeps a fault that the stored database does
+# not hold: R40, R41, R43 and R45 kept one met3 spacing fault (VSS via stack
+# against u_register_ring/detect[13], at 1263.54, 899.96) through every
+# pass, at the same box after R45 had moved both new cells beside it 14 and
+# 7 um away, while a detailed route of R45's routed database in a new
+# session read no fault, and neither did a route of detect[13] alone from
+# it (run R46's record). This session therefore ends with its routed
+# database and the nets that it routed; flow/eco12_elec_final.tcl routes the
+# database again in a session of its own, judges its faults and fills.
 set channel [open $report]
 set faults [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-puts "eco12_elec: $count nets split, $faults router faults, $rounds antenna rounds, $antennas antenna nets,\
-      $open without a wire, [expr {([clock seconds] - $started) / 60}] minutes"
-if {$open || $faults || $antennas || $kit_antennas} {
-  error "eco12_elec: $open nets without a wire, $faults router faults, $antennas and $kit_antennas antenna nets"
-}
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_0_eco12_elec_routed.odb
+set channel [open $::env(RESULTS_DIR)/6_0_eco12_elec_nets.txt w]
+puts $channel [join [lsort [dict keys $nets]] \n]
+close $channel
+puts "eco12_elec: $count nets split, [dict size $nets] nets routed, $rounds antenna rounds, $faults router faults\
+      left in this session, [expr {([clock seconds] - $started) / 60}] minutes"

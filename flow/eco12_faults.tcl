@@ -1,9 +1,22 @@
 # ============================================================================
-# eco12_faults.tcl    Faults of a detailed route's report, and new cells
-#                     moved away from them
+# eco12_faults.tcl    Faults of a detailed route's report, new cells moved
+#                     away from them, and the cells of release 1.1
 # ============================================================================
 
 namespace eval eco12_faults {}
+
+# Names of the cells of the database at path (release 1.1's final one), as
+# a dict
+proc eco12_faults::released {path} {
+  set released [odb::dbDatabase_create]
+  odb::read_db $released $path
+  set cells [dict create]
+  foreach inst [[[$released getChip] getBlock] getInsts] {
+    dict set cells [$inst getName] 1
+  }
+  odb::dbDatabase_destroy $released
+  return $cells
+}
 
 # Each fault as {type nets x0 y0 x1 y1 layer}, the box in um. A line in
 # another form stops the reader.

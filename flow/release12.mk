@@ -186,11 +186,13 @@ eco12-fix: $(R12_FIX)/6_final.odb
 
 # Nets over a slew or capacitance limit on the fix stage's extraction are
 # split on its final database in a variant of their own (flow/eco12_elec.tcl),
-# which is release 1.2's final database
+# which is release 1.2's final database. The routed database is routed again
+# and filled in a session of its own (flow/eco12_elec_final.tcl).
 R12_ELEC = $(call RESULTS,eco12elec)
 
-$(R12_ELEC)/6_final.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl $(ROOT)/flow/eco12_place.tcl \
-                         $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_faults.tcl $(ROOT)/flow/eco12_timing.tcl
+$(R12_ELEC)/6_final.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl $(ROOT)/flow/eco12_elec_final.tcl \
+                         $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_faults.tcl \
+                         $(ROOT)/flow/eco12_timing.tcl
 	rm -rf $(call VARIANT,eco12elec)
 	mkdir -p $(call VARIANT,eco12elec)
 	cp $(R12_FIX)/6_final.odb $(R12_ELEC)/6_0_elec_in.odb
@@ -199,6 +201,7 @@ $(R12_ELEC)/6_final.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl $(RO
 	cp $(R12_FIX)/6_0_eco_in.odb $(R12_FIX)/5_2_trunks.wires $(R12_FIX)/1_synth.sdc $(R12_FIX)/5_route.sdc \
 	   $(R12_FIX)/scan_chains.tsv $(R12_FIX)/new_flops.tsv $(R12_FIX)/6_0_eco12_fix_leaves.tsv $(R12_ELEC)/
 	$(ORFS) FLOW_VARIANT=eco12elec RUN_SCRIPT=$(ROOT)/flow/eco12_elec.tcl RUN_LOG_NAME_STEM=6_0_eco12_elec run
+	$(ORFS) FLOW_VARIANT=eco12elec RUN_SCRIPT=$(ROOT)/flow/eco12_elec_final.tcl RUN_LOG_NAME_STEM=6_0_eco12_elec_final run
 	$(call r12_finish,eco12elec,$(R12_ELEC)/6_0_eco12_fix_leaves.tsv)
 
 eco12-elec: $(R12_ELEC)/6_final.odb
