@@ -902,10 +902,15 @@ a limit that has a new cell on it by a new buf_8 beside its driver: a
 released driver gives the buffer its new loads and keeps its released ones,
 and a new driver gives the buffer all its loads. Only the new buffers move;
 their nets are routed again with the clock trunks held, and antenna rounds
-follow. A router fault that these leave gets the new cells within 2 um of
-it (no clock cell, no release 1.1 cell) moved by their width and 2 um away
-from it along their row and legalized alone, and their nets and the
-fault's signal nets routed again, up to twice: R40 and R41 kept one met3
-spacing fault between a VSS via stack and a released net's wire into a new
-cell's pin through every reroute of the net. The stage then ends as the
-fix stage does. Its database is release 1.2's final database.
+follow. The stage's session then ends with its routed database: in R40 to
+R45 its router kept one met3 spacing fault (a VSS via stack against a
+released net) through every pass, at the same box after both new cells
+beside it had been moved away, while a route of the stored database in a
+new session read no fault (R45). A second session
+(flow/eco12_elec_final.tcl) therefore reads the routed database, routes it
+again in full, and judges the faults of that route. A fault that this
+route leaves gets the new cells within 2 um of it (no clock cell, no
+release 1.1 cell) stepped away from it along their row and legalized
+alone, and their nets and the fault's signal nets routed again, up to
+twice. The stage then ends as the fix stage does. Its database is release
+1.2's final database.

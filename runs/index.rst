@@ -55,5 +55,7 @@ that a stage's repair read before its route, not one after it.
    R41    d76c3b0    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r41
    R42    975cc3e    1.2 electrical, trial    not read    not read    not read     n/a         0      not read      r42
    R43    975cc3e    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r43
-   R44    b8343db    1.2 electrical, running  not read    not read    not read     n/a         n/a    not read      r43
+   R44    b8343db    1.2 electrical, stopped  not read    not read    not read     n/a         n/a    not read      r45
+   R45    1071bce    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r45
+   R46    7c6ddfc    1.2 electrical, running  not read    not read    not read     n/a         n/a    not read      r45
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========
