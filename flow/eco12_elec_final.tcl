@@ -27,6 +27,11 @@ source $::env(PMA_RX_ROOT)/flow/sram_pin_access.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_antenna.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_faults.tcl
 
+# The routed database holds the SRAMs' routing copy, whose Liberty this
+# session must read before any swap of the master (R46's first start of
+# this session crashed in swapMaster without it); no SRAM is swapped here
+sram_pin_access::swap_to_access
+
 clock_trunk::load $::env(RESULTS_DIR)/5_2_trunks.wires
 set released_cells [eco12_faults::released $::env(RESULTS_DIR)/6_0_eco_in.odb]
 set trunks [dict create]
@@ -47,7 +52,6 @@ foreach name [split [string trim [read $channel]] \n] {
 close $channel
 puts "eco12_elec_final: [dict size $nets] nets routed by the stage"
 
-# The routed database holds the SRAMs' routing copy
 clock_trunk::restore $block
 set report $::env(REPORTS_DIR)/6_0_eco12_elec_final_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

@@ -190,9 +190,8 @@ eco12-fix: $(R12_FIX)/6_final.odb
 # and filled in a session of its own (flow/eco12_elec_final.tcl).
 R12_ELEC = $(call RESULTS,eco12elec)
 
-$(R12_ELEC)/6_final.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl $(ROOT)/flow/eco12_elec_final.tcl \
-                         $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_faults.tcl \
-                         $(ROOT)/flow/eco12_timing.tcl
+$(R12_ELEC)/6_0_eco12_elec_routed.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl \
+                                       $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_faults.tcl
 	rm -rf $(call VARIANT,eco12elec)
 	mkdir -p $(call VARIANT,eco12elec)
 	cp $(R12_FIX)/6_final.odb $(R12_ELEC)/6_0_elec_in.odb
@@ -201,6 +200,10 @@ $(R12_ELEC)/6_final.odb: $(R12_FIX)/6_final.odb $(ROOT)/flow/eco12_elec.tcl $(RO
 	cp $(R12_FIX)/6_0_eco_in.odb $(R12_FIX)/5_2_trunks.wires $(R12_FIX)/1_synth.sdc $(R12_FIX)/5_route.sdc \
 	   $(R12_FIX)/scan_chains.tsv $(R12_FIX)/new_flops.tsv $(R12_FIX)/6_0_eco12_fix_leaves.tsv $(R12_ELEC)/
 	$(ORFS) FLOW_VARIANT=eco12elec RUN_SCRIPT=$(ROOT)/flow/eco12_elec.tcl RUN_LOG_NAME_STEM=6_0_eco12_elec run
+
+$(R12_ELEC)/6_final.odb: $(R12_ELEC)/6_0_eco12_elec_routed.odb $(ROOT)/flow/eco12_elec_final.tcl \
+                         $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_faults.tcl $(ROOT)/flow/eco12_timing.tcl
+	rm -f $(R12_ELEC)/6_0_eco12_elec_final_routed.odb $(R12_ELEC)/6_1_fill.odb $(R12_ELEC)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco12elec RUN_SCRIPT=$(ROOT)/flow/eco12_elec_final.tcl RUN_LOG_NAME_STEM=6_0_eco12_elec_final run
 	$(call r12_finish,eco12elec,$(R12_ELEC)/6_0_eco12_fix_leaves.tsv)
 
