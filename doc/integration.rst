@@ -486,8 +486,9 @@ runs/r26_eco_round.rst). On it were run:
   (run R27): the same ECO database bit for bit, SIGNOFF PASS with 30
   checks passed, and 0 misses in every project check
 
-Release 1.2 has no signed-off database yet (runs R29 to R43), so every
-figure above is release 1.1's, and the views are release 1.1's. For release 1.2
+Release 1.2 has no signed-off database yet (runs R29 to R46; R46's signoff
+run failed clocks and electrical), so every figure above is release 1.1's,
+and the views are release 1.1's. For release 1.2
 these were run: its patches applied and its model's tests; signoff run
 signoff/pma_rx_r12.toml --only lock,design,bench,coverage,mutants, which
 passed with the change's four bench runs; make crossing-hold-r11; and make

@@ -57,5 +57,5 @@ that a stage's repair read before its route, not one after it.
    R43    975cc3e    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r43
    R44    b8343db    1.2 electrical, stopped  not read    not read    not read     n/a         n/a    not read      r45
    R45    1071bce    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r45
-   R46    7c6ddfc    1.2 electrical, running  not read    not read    not read     n/a         n/a    not read      r45
+   R46    267f705    1.2 electrical, signoff  +0.217      0           +0.058       n/a         0      2,384,953     r46
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

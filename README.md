@@ -48,10 +48,11 @@ stages on release 1.1's final database:
   read 2 padding misses on it (two flops beside R33's faults lost the chip
   rule's padding in the stage and got a diode against them), and 0 in every
   other check;
-* the electrical stage (make eco12-elec, flow/eco12_elec.tcl), new in
-  commit 2fc472a: each net over a limit on the fix stage's routed
-  extraction that has a new cell on it is split by a buf_8 beside its
-  driver. Its database is release 1.2's final database, which
+* the electrical stage (make eco12-elec, flow/eco12_elec.tcl and, since
+  commit 7c6ddfc, flow/eco12_elec_final.tcl), new in commit 2fc472a: each
+  net over a limit on the fix stage's routed extraction that has a new
+  cell on it is split by a buf_8 beside its driver. Its database is
+  release 1.2's final database, which
   signoff/pma_rx_r12.toml and make checks FINAL_VARIANT=eco12elec read.
 
 R38 (commit 291af94, runs/r38_eco12_fix_padding.rst) ran the fix stage
@@ -74,19 +75,40 @@ runs/r42_eco12_elec_fault_trial.rst: 0 faults, 0 antenna nets). R43, the
 stage with one shift per cell (commit 975cc3e,
 runs/r43_eco12_elec_move.rst), kept the fault at the same place after its
 first try, most likely because the legalizer put the cells back on their
-own sites (its database was not read to confirm it), and was stopped in
-its second; commit 4ef4d47 steps each cell until it stands clear of the
-fault, and R44, the stage with it, was still running when this session
-ended. A release build of release 1.2 (make signoff NUM_CORES=8 in a
-clean clone at d76c3b0 with an empty build folder under /var/cache,
-fast-forwarded to a0facdc while release 1.1's final report ran and to
-4ef4d47 during release 1.2's ECO stage; neither changes a stage before
-the electrical one) had built release 1.1 and run its ECO
-stage and was in release 1.2's ECO stage at the end of this session; it
-has no record yet. No signoff run on a release 1.2 database has passed,
-and no views or finished release build exist for release 1.2 yet. The figures above come from
-runs R33 and R37 to R43, each with its record in runs/ (R34 to R36 are
-the fix stage's earlier attempts).
+own sites (its database was not read to confirm it). R44 stopped with the
+last session. R45 (commit 1071bce, runs/r45_eco12_elec_session_fault.rst)
+moved both cells 14 and 7 um away and kept the fault at the same box,
+while a route of its routed database in a new session read 0 faults: the
+fault was one of the stage's router session, not of the layout. Since
+commit 7c6ddfc the stage ends its first session with the routed database,
+and a second session routes it again in full and judges that route
+(commit 267f705 makes them two make targets). R46, that stage
+(runs/r46_eco12_elec_final.rst), ended with 0 router faults and 0 antenna
+nets; make checks FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12 read 0 misses
+in every check on its database (clk_ring skew 0.592 ns at ss against the
+0.6 ns cap), and its signoff run with --record ended in SIGNOFF FAIL with
+28 checks passed (drc, lvs, routing, antenna, frozen, goals and slack
+among them: setup +0.217 ns, hold +0.063 ns, 171.52 mW).
+Two checks failed: electrical (28 pins over the slew limit at ss by
+signoff's count, worst 1.701 ns, and one pin at 131.8 fF; the worst of
+both is u_register_ring/detect[22], a net that the stage split: its
+released sdfrtp_1 driver kept its released loads, one of them
+config_transfer[50] with a diode about 160 um away, and the buffer took
+the new loads) and clocks (clock-pin slew
+at typical 319 ps against 150 ps on 21 pins of one status load leaf, whose
+wire the fix stage's route in R38 took from R37's 260 um to 1,088 um).
+The release build of release 1.2 (make signoff NUM_CORES=8 in a clean
+clone with an empty build folder under /var/cache, started at d76c3b0 in
+the last session) built release 1.1, its ECO stage and, in this session,
+release 1.2's ECO stage; its make was restarted at 7c6ddfc at the start
+of the fix stage and fast-forwarded to 267f705, and it was in the fix or
+electrical stage when this session ended. It has no record yet, and its
+fix stage will have to run again once the clock leaf is mended. The
+figures above come from runs R33 and R37 to R46, each with its record in
+runs/ (R34 to R36 are the fix stage's earlier attempts). No signoff run
+on a release 1.2 database has passed. The hand-off views were built from
+R46's database and read back (make views FINAL_VARIANT=eco12elec), but
+they are not release views; doc/integration.rst keeps release 1.1's.
 Release 1.1 stays the signed-off release.
 
 Release 1.1 is the ECO stage's final database of run R26, and it is
@@ -194,9 +216,9 @@ It runs four legs side by side and prints `N passed, N failed`:
   must see the change's crossing test fail on release 1.1's RTL
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
-4ef4d47 in 1,183 s (beside two flow runs of 8 threads each), at eb3540a
-in 1,386 s, at f47b029 in 1,031 s and at f98f11d in 1,009 s. The commits
-after 4ef4d47 change only documents and run records.
+267f705 in 1,320 s (beside two flow runs of 8 threads each), at 4ef4d47
+in 1,183 s, at eb3540a in 1,386 s and at f47b029 in 1,031 s. The commits
+after 267f705 change only documents and run records.
 
 ## Build
 
@@ -294,23 +316,29 @@ Release 1.2:
   check counted none of them as moved (cells_moved 0 in the R33 probe).
 * Electrical on release 1.2's database: R37's signoff failed electrical on
   27 nets with new cells on them (runs/r37_eco12_fix_near_leaf.rst). The
-  electrical stage (make eco12-elec) splits them on the routed database;
-  a trial outside make on R37's database (R39) left 5 nets over a limit,
-  and its runs in make (R40, R41, R43) kept one router fault, so no
-  database of it has been checked. Its fault tries move new cells only:
-  a fault that no new cell stands beside is routed again and nothing
-  more, and a cell that no step clears of its fault stays where the last
-  step put it. They are a fix after the route, not at the depth of the
-  cause: the ECO and fix stages place new cells with no regard for the
-  supply via stacks, and R40 to R43's fault is a new cell's pin beside
-  one (commits 975cc3e and 4ef4d47, runs R41 to R43).
+  electrical stage (make eco12-elec) splits them on the routed database.
+  In R40 to R45 its session's router kept one met3 fault that the stored
+  database does not hold (runs/r45_eco12_elec_session_fault.rst): the
+  same box after both new cells beside it had moved away, and 0 faults in
+  a route of that database in a new session. Where the session's shape
+  comes from was not found. Since commit 7c6ddfc the stage routes its
+  database again in a second session and judges that route's faults; the
+  fault tries (new cells moved, commits 975cc3e and 4ef4d47) stay there
+  for a fault of that route, although the only fault that they were tried
+  on was not one of the layout.
 * The electrical stage places each split buffer beside the driver, which
   serves a driver over its capacitance limit but not a long wire to a
   single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
-  placed along a wire.
+  placed along a wire, and a released driver keeps all its released
+  loads: R46's signoff failed electrical on detect[22], whose sdfrtp_1
+  kept a released load about 160 um away (1.701 ns at config_transfer[50]'s
+  D, 131.8 fF at the driver). The stage also leaves a net over a limit
+  with a released driver and no new load as it is.
 * The fix stage's leaf moves do not hold the leaves' routes: the same
   moves gave clk_ring 0.374 ns of skew in R37 and 0.588 ns in R38, where
-  leaf clknet_3_7 routed to 2.775 ns.
+  leaf clknet_3_7 of the status load clock routed to 2.775 ns on 1,088 um
+  of wire (R37: 260 um). R46 keeps that wire, and its signoff failed clocks
+  on it (319 ps of clock-pin slew at typical on 21 pins, cap 150 ps).
 * The new flops' reset and the port move are made in the fix stage, after
   the ECO stage's route; the ECO stage itself still joins resets at the
   root.
@@ -331,6 +359,11 @@ Release 1.2:
   committed script; the shared pieces should move to one file when the fix
   stage next changes. flow/eco12_faults.tcl (eco12_faults::read) repeats
   the fix stage's read_faults in the same way, and should replace it then.
+  Commit 7c6ddfc moved the electrical stage's stubs, fill, supply check
+  and summary into flow/eco12_elec_final.tcl, where duplicates --change
+  --base 1071bce lists them against flow/eco12.tcl:450-478,
+  flow/eco12_fix.tcl:662-685 and flow/eco.tcl:259-281, and its opening
+  (load, dont-use list, sourced files) against flow/eco12_elec.tcl:26-37.
 * A fix at the wrong depth, left in place: the fix stage's split of shared
   nets and its repair read placement wire estimates, which put routed
   loads at a third of what R37's extraction read, so they reached 2 of the
