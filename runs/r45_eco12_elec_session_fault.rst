@@ -68,3 +68,21 @@ database and the names of the nets that it routed, and
 flow/eco12_elec_final.tcl reads that database in a new session, routes it
 again in full, tries a fault of that route as before, judges it, and
 fills. R46 is that stage.
+
+Report lines of the stage's first session and the fault report after try 2, as printed::
+
+   eco12_elec: 80 nets over a slew or capacitance limit
+   eco12_elec: 61 nets split, 19 over a limit left as they are: {g_table\[2\].u_echo_table/net20949} net21591 {g_table\[4\].u_echo_table/u_sram/net18671}
+   eco12_elec: 122 nets routed again
+   eco12_faults: eco12_c1027 from 1261.32 900.32 to 1247.06 903.04, clear of its fault
+   eco12_faults: eco12_c1033 from 1264.54 900.32 to 1271.44 897.60, clear of its fault
+   eco12_elec: 1 faults left, 2 new cells moved away: eco12_c1027 eco12_c1033; 8 signal nets routed again (try 1): net22687 net22688 eco12_elec_split_24_
+   eco12_elec: 1 faults left, 0 new cells moved away: ; 0 signal nets routed again (try 2): 
+   eco12_elec: 61 nets split, 1 router faults, 2 antenna rounds, 0 antenna nets, 0 without a wire, 114 minutes
+   violation type: Metal Spacing
+       srcs: net:VSS net:u_register_ring/detect\[13\]
+       bbox = (1263.5400, 899.9600) - (1263.7500, 900.1550) on Layer met3
+
+The layout picture (r45_eco12_elec_routed.png, scripts/layout_picture.tcl on the
+routed database after try 2) highlights the two moved cells and the 61 split
+buffers.

@@ -78,3 +78,34 @@ status 0). They are not release views, since R46 is not signed off.
 The layout picture (r46_eco12_elec_final.png, scripts/layout_picture.tcl
 on R46's final database) highlights the new cells (eco12_c*) and the 61
 split buffers (eco12_elec_split_*).
+
+Report lines, as printed (signoff run, make checks, the stage's second session)::
+
+   PASS  frozen       7 of 7 items passed, 628 s
+   FAIL  electrical   15 of 19 items passed, 672 s
+           fail slew/func/ss_100C_1v60: 28 pins over; worst u_register_ring/u_config_cdc/config_transfer[50]$_DFF_P_/D 1.701 ns (at most 1.5), ANTENNA_2682/DIODE 1.701 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_register_ring/u_registers/detect[22]$_DFF_PN0_/Q 131.8 fF (at most 115.4)
+           fail slew/shift/ss_100C_1v60: 28 pins over; worst u_register_ring/u_config_cdc/config_transfer[50]$_DFF_P_/D 1.701 ns (at most 1.5), ANTENNA_2682/DIODE 1.701 ns (at most 1.5)
+           fail capacitance/shift/ss_100C_1v60: 1 pins over; worst u_register_ring/u_registers/detect[22]$_DFF_PN0_/Q 131.8 fF (at most 115.4)
+   PASS  slack        42 of 42 items passed, 675 s
+   FAIL  clocks       11 of 13 items passed, 842 s
+           fail slew/func/tt_025C_1v80: 319.09 ps (at most 150), u_register_ring/u_status_cdc/status_mse[10]$_DFF_PN0_/CLK; 21 of 9869 pins over
+           fail slew/shift/tt_025C_1v80: 319.09 ps (at most 150), u_register_ring/u_status_cdc/status_mse[10]$_DFF_PN0_/CLK; 21 of 9869 pins over
+   PASS  routing      6 of 6 items passed, 1061 s
+   PASS  drc          3 of 3 items passed, 2793 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL pma_rx-r12 (not signed off): 28 passed; failed: clocks, electrical; not applicable: rebuilt, levels, faults, record
+   check_floorplan: 0 misses in 2_floorplan.odb
+   check_floorplan: 0 misses in 6_final.odb
+   check_reserved_tracks: 0 misses in 6_final.odb
+   check_clock_trunks: 0 misses in 6_final.odb
+   check_padding: 0 misses in 6_final.odb
+   clk_ring   slow      347      2.194      2.786      0.592    3.5/0.6
+   clk_ring   fast      347      0.825      1.128      0.303          -
+   clk_sym    slow     9534      2.588      3.168      0.580    3.5/0.6
+   clk_sym    fast     9534      1.063      1.335      0.272          -
+   check_clock_tree: 0 misses in 6_final.odb
+   scan_shift: 12 chains of 822 822 823 822 822 822 822 822 822 822 822 822 flops, 4 lockup latches, 839 shifts in 133 s
+   scan_shift: every chain shifts in order
+   check_reset_x: 0 misses
+   eco12_elec_final: 131 nets routed by the stage, 0 router faults, 0 antenna rounds, 0 antenna nets, 0 without a wire, 9 minutes

@@ -277,14 +277,30 @@ build/ is a work folder that the flow fills and that is never committed.
   crossing test fails on release 1.1's RTL through the status crossing
   (make crossing-hold-r11: 25 of 72 symbol resets load another word).
 
+* The electrical stage ends with 0 router faults: its first session's
+  router kept a fault that the stored database does not hold (R40 to R45),
+  and a second session now routes the stored database again and judges
+  that route (commits 7c6ddfc and 267f705). R46: 0 faults, 0 antenna
+  nets, and signoff's drc and routing passed on its database.
+
 Release 1.1's closures (antenna and slew, run R26; clock slew, SRAM
 abstract, supply cut, trunks, reserved tracks and drc, run R25) stand.
 
 ## Open items
 
-signoff/pending is empty. Each item below is open without a signoff miss.
+signoff/pending is empty: R46's misses below are the first on a complete
+release 1.2 database, and no miss has had three attempts.
 
 Release 1.2:
+
+* R46's signoff run (runs/r46_eco12_elec_final.rst, commit 267f705)
+  failed two checks. clocks: 319 ps of clock-pin slew at typical against
+  150 ps on 21 pins of leaf clknet_3_7 of the status load clock, whose
+  wire the fix stage's route took to 1,088 um in R38 (R37: 260 um); the
+  fix stage routes moved clock leaves in one pass with the signal nets.
+  electrical: 1.701 ns of slew and 131.8 fF on detect[22], whose released
+  sdfrtp_1 keeps a released load about 160 um away after its split.
+  Both need a change of the fix or electrical stage and a run of each.
 
 * The change's four bench runs (crossing_hold, quality, quality_limits,
   quality_reset) run as a second bench of the same top, since the main
@@ -325,7 +341,10 @@ Release 1.2:
   database again in a second session and judges that route's faults; the
   fault tries (new cells moved, commits 975cc3e and 4ef4d47) stay there
   for a fault of that route, although the only fault that they were tried
-  on was not one of the layout.
+  on was not one of the layout; they have not run on a fault of a second
+  session, and are to go if none comes. The second session is a way round
+  a state of the router's session whose cause was not found, not a fix of
+  that cause.
 * The electrical stage places each split buffer beside the driver, which
   serves a driver over its capacitance limit but not a long wire to a
   single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
@@ -363,7 +382,9 @@ Release 1.2:
   and summary into flow/eco12_elec_final.tcl, where duplicates --change
   --base 1071bce lists them against flow/eco12.tcl:450-478,
   flow/eco12_fix.tcl:662-685 and flow/eco.tcl:259-281, and its opening
-  (load, dont-use list, sourced files) against flow/eco12_elec.tcl:26-37.
+  (load, dont-use list, sourced files) against flow/eco12_elec.tcl:26-32;
+  the opening is to move to a file of its own when the first session's
+  script next changes, and the tail when the frozen stages do.
 * A fix at the wrong depth, left in place: the fix stage's split of shared
   nets and its repair read placement wire estimates, which put routed
   loads at a third of what R37's extraction read, so they reached 2 of the
