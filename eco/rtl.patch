@@ -154,10 +154,35 @@ index 0000000..dc2e7c9
 +
 +endmodule
 diff --git a/rtl/pma_rx.sv b/rtl/pma_rx.sv
-index e49278a..db18f9b 100644
+index e49278a..07ff142 100644
 --- a/rtl/pma_rx.sv
 +++ b/rtl/pma_rx.sv
-@@ -80,6 +80,9 @@ module pma_rx
+@@ -40,6 +40,7 @@ module pma_rx
+ 
+   logic sym_rst_n;
+   logic ring_rst_n;
++  logic sym_rst_ring_n;
+ 
+   reset_sync u_sym_reset (
+     .clk       (clk_sym),
+@@ -55,6 +56,16 @@ module pma_rx
+     .rst_out_n (ring_rst_n)
+   );
+ 
++  // The symbol reset in the ring domain clears the coefficient crossing's
++  // done synchronizer, so that an access pending when rst_sym_n falls is
++  // carried out again after the reset.
++  reset_sync u_sym_ring_reset (
++    .clk       (clk_ring),
++    .rst_in_n  (rst_sym_n),
++    .test_mode (test_mode),
++    .rst_out_n (sym_rst_ring_n)
++  );
++
+   // Chains are stitched after placement
+   assign scan_out = '0;
+ 
+@@ -80,6 +91,9 @@ module pma_rx
    logic [NUM_TABLES-1:0]  dropped_update;
    logic [NUM_TABLES-1:0]  sweep_done;
    logic [INTEG_W-1:0]     loop_integ;
@@ -167,7 +192,7 @@ index e49278a..db18f9b 100644
  
    // ---------------------------------------------------------------------------
    // Coefficient access bus
-@@ -258,6 +261,20 @@ module pma_rx
+@@ -258,6 +272,20 @@ module pma_rx
      .loop_integ      (loop_integ)
    );
  
@@ -188,7 +213,15 @@ index e49278a..db18f9b 100644
    // ---------------------------------------------------------------------------
    // Register ring and crossings
    // ---------------------------------------------------------------------------
-@@ -289,6 +306,9 @@ module pma_rx
+@@ -265,6 +293,7 @@ module pma_rx
+   register_ring u_register_ring (
+     .clk_ring       (clk_ring),
+     .ring_rst_n     (ring_rst_n),
++    .sym_rst_ring_n (sym_rst_ring_n),
+     .ring_sdi       (ring_sdi),
+     .ring_upd       (ring_upd),
+     .ring_sdo       (ring_sdo),
+@@ -289,6 +318,9 @@ module pma_rx
      .sweep_done     (&sweep_done),
      .afe_phase      (afe_phase),
      .loop_integ     (loop_integ),
@@ -220,10 +253,18 @@ index baecf7e..421e0de 100644
    localparam logic [31:0] STEP_RESET   = {12'd0, 4'd8, 4'd0, 4'd9, 4'd6, 4'd12};
    localparam logic [31:0] DETECT_RESET = 32'h0000_0000;
 diff --git a/rtl/register_ring.sv b/rtl/register_ring.sv
-index d7695c3..c3a044e 100644
+index d7695c3..80b0b2b 100644
 --- a/rtl/register_ring.sv
 +++ b/rtl/register_ring.sv
-@@ -38,6 +38,9 @@ module register_ring
+@@ -8,6 +8,7 @@ module register_ring
+   // Ring domain
+   input  logic               clk_ring,
+   input  logic               ring_rst_n,
++  input  logic               sym_rst_ring_n,
+   input  logic               ring_sdi,
+   input  logic               ring_upd,
+   output logic               ring_sdo,
+@@ -38,6 +39,9 @@ module register_ring
    input  logic               sweep_done,
    input  logic [6:0]         afe_phase,
    input  logic [INTEG_W-1:0] loop_integ,
@@ -233,7 +274,7 @@ index d7695c3..c3a044e 100644
  
    // Coefficient bus
    output logic               coef_start,
-@@ -70,6 +73,9 @@ module register_ring
+@@ -70,6 +74,9 @@ module register_ring
    logic [15:0]       loop_value;
    logic [7:0]        status_ctrl;
    logic [19:0]       status_step;
@@ -243,7 +284,7 @@ index d7695c3..c3a044e 100644
  
    logic              coef_accept;
    logic              coef_idle;
-@@ -111,6 +117,9 @@ module register_ring
+@@ -111,6 +118,9 @@ module register_ring
      .loop_value      (loop_value),
      .active_ctrl     (status_ctrl),
      .active_step     (status_step),
@@ -253,7 +294,7 @@ index d7695c3..c3a044e 100644
      .coef_idle       (coef_idle),
      .coef_pending    (coef_pending),
      .coef_read_valid (coef_read_valid),
-@@ -177,6 +186,9 @@ module register_ring
+@@ -177,6 +187,9 @@ module register_ring
      .cfg_adopted     (cfg_adopted),
      .active_ctrl     (active_ctrl),
      .active_step     (active_step),
@@ -263,7 +304,7 @@ index d7695c3..c3a044e 100644
      .sym_ready       (sym_ready),
      .status_adopted  (status_adopted),
      .phase_code      (phase_code),
-@@ -184,7 +196,10 @@ module register_ring
+@@ -184,7 +197,10 @@ module register_ring
      .dropped_updates (dropped_updates),
      .loop_value      (loop_value),
      .status_ctrl     (status_ctrl),
@@ -275,6 +316,82 @@ index d7695c3..c3a044e 100644
    );
  
    // ---------------------------------------------------------------------------
+@@ -196,25 +212,26 @@ module register_ring
+   assign coef_is_write = (op == OP_WRITE);
+ 
+   ring_coef_cdc u_coef_cdc (
+-    .clk_ring   (clk_ring),
+-    .ring_rst_n (ring_rst_n),
+-    .clk_sym    (clk_sym),
+-    .sym_rst_n  (sym_rst_n),
+-    .scan_en    (scan_en),
+-    .accept     (coef_accept),
+-    .write      (coef_is_write),
+-    .address    (address),
+-    .data       (data),
+-    .idle       (coef_idle),
+-    .pending    (coef_pending),
+-    .read_valid (coef_read_valid),
+-    .read_data  (coef_data),
+-    .coef_start (coef_start),
+-    .coef_write (coef_write),
+-    .coef_addr  (coef_addr),
+-    .coef_wdata (coef_wdata),
+-    .coef_ack   (coef_ack),
+-    .coef_rdata (coef_rdata)
++    .clk_ring       (clk_ring),
++    .ring_rst_n     (ring_rst_n),
++    .sym_rst_ring_n (sym_rst_ring_n),
++    .clk_sym        (clk_sym),
++    .sym_rst_n      (sym_rst_n),
++    .scan_en        (scan_en),
++    .accept         (coef_accept),
++    .write          (coef_is_write),
++    .address        (address),
++    .data           (data),
++    .idle           (coef_idle),
++    .pending        (coef_pending),
++    .read_valid     (coef_read_valid),
++    .read_data      (coef_data),
++    .coef_start     (coef_start),
++    .coef_write     (coef_write),
++    .coef_addr      (coef_addr),
++    .coef_wdata     (coef_wdata),
++    .coef_ack       (coef_ack),
++    .coef_rdata     (coef_rdata)
+   );
+ 
+ endmodule
+diff --git a/rtl/ring_coef_cdc.sv b/rtl/ring_coef_cdc.sv
+index 040701c..20f9605 100644
+--- a/rtl/ring_coef_cdc.sv
++++ b/rtl/ring_coef_cdc.sv
+@@ -7,6 +7,7 @@ module ring_coef_cdc
+ (
+   input  logic              clk_ring,
+   input  logic              ring_rst_n,
++  input  logic              sym_rst_ring_n,
+   input  logic              clk_sym,
+   input  logic              sym_rst_n,
+   input  logic              scan_en,
+@@ -46,9 +47,16 @@ module ring_coef_cdc
+   logic                read_clk;
+   logic [DATA_W-1:0]   result_transfer;
+ 
++  // A done flag that the synchronizer took just before a symbol reset
++  // would end an access that the reset undid. The symbol reset clears it
++  // too, so the request stays up and the access is carried out again.
++  logic done_rst_n;
++
++  assign done_rst_n = ring_rst_n && sym_rst_ring_n;
++
+   sync_2ff u_done_sync (
+     .clk   (clk_ring),
+-    .rst_n (ring_rst_n),
++    .rst_n (done_rst_n),
+     .d     (done),
+     .q     (done_sync)
+   );
 diff --git a/rtl/ring_config_cdc.sv b/rtl/ring_config_cdc.sv
 index ffc1eab..eeab8cd 100644
 --- a/rtl/ring_config_cdc.sv

@@ -1,6 +1,6 @@
 diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
---- a/tb/pma_rx_tb.sv	2026-12-26 03:08:58.596241617 +0000
-+++ b/tb/pma_rx_tb.sv	2026-12-26 03:08:58.600125292 +0000
+--- a/tb/pma_rx_tb.sv	2026-12-28 00:59:12.618094358 +0000
++++ b/tb/pma_rx_tb.sv	2026-12-28 01:20:12.912536976 +0000
 @@ -31,13 +31,14 @@
    localparam logic [11:0] LOOP         = 12'h012;
    localparam logic [11:0] ACTIVE       = 12'h013;
@@ -166,7 +166,7 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
      expect_status(OP_READ, 12'h022, 32'h0, ERROR, "read of 022");
      expect_status(OP_WRITE, 12'h3FF, 32'h0, ERROR, "write of 3FF");
      expect_status(OP_READ, TAIL_BASE + 12'(TAIL_TAPS), 32'h0, ERROR, "tail tap past the last");
-@@ -2170,6 +2200,559 @@
+@@ -2170,6 +2200,753 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -723,10 +723,204 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
++  // Test: coefficient access across a symbol reset
++  // ---------------------------------------------------------------------------
++
++  localparam int COEF_TARGETS  = 3;
++  localparam int FIRST_QUARTER = 4;
++  localparam int LAST_QUARTER  = 16;
++  localparam int COEF_CASES    = COEF_TARGETS * 2 * (LAST_QUARTER - FIRST_QUARTER + 1);
++  localparam int COEF_POLLS    = 6;
++  localparam int RESET_LEAD_NS = 1;
++
++  // 12 periods of 13.333 ns fall 4 ps short of the 160 ns given for the
++  // same minimum (pma_rx Interface, section 6), so the longer is held
++  localparam real SYM_RESET_NS = 160.0;
++
++  localparam logic [11:0] COEF_ADDRESSES [COEF_TARGETS] = '{TAIL_BASE + 12'd29, FFE_BASE + 12'(FFE_MAIN),
++                                                            TABLE_BASE + 12'(256 * 6 + 200)};
++  localparam logic [31:0] COEF_PATTERNS  [COEF_TARGETS] = '{32'hA5C3_8E71, 32'h7E2B_C9D4, 32'h3C5A_96E1};
++  localparam logic [31:0] COEF_RESETS    [COEF_TARGETS] = '{32'h0, MAIN_TAP, 32'h0};
++  localparam int          COEF_WIDTHS    [COEF_TARGETS] = '{24, 22, 32};
++
++  string coef_finding;
++
++  function automatic string coef_name(input int target);
++    case (target)
++      0:       return "tail tap 29";
++      1:       return $sformatf("FFE tap %0d", FFE_MAIN);
++      default: return "table 6 entry 200";
++    endcase
++  endfunction
++
++  function automatic string access_name(input bit read_access);
++    string name;
++    if (read_access) name = "read";
++    else name = "write";
++    return name;
++  endfunction
++
++  function automatic logic [31:0] coef_extend(input int target, input logic [31:0] data);
++    int          shift = 32 - COEF_WIDTHS[target];
++    logic [31:0] high  = data << shift;
++    return $signed(high) >>> shift;
++  endfunction
++
++  function automatic void coef_check(input bit condition, input string text);
++    if (condition) return;
++    if (coef_finding == "") coef_finding = text;
++    else coef_finding = {coef_finding, "; ", text};
++  endfunction
++
++  // Each case is left with the symbol domain swept and nothing pending, which
++  // is where the next one starts. A read is preceded by a write of another
++  // value, so that a word read before the reset differs from the reset value
++  // and read_valid starts from 0.
++  task automatic coef_reset_case(input int target, input bit read_access, input int quarters, output bit passed);
++    logic [11:0] address;
++    logic [31:0] data;
++    logic [31:0] expected;
++    logic [31:0] coef_status;
++    logic [31:0] value;
++    realtime     reset_low;
++    int          errors_before;
++    int          earliest;
++    bit          done;
++
++    address       = COEF_ADDRESSES[target];
++    data          = COEF_PATTERNS[target] ^ 32'(quarters << 4 | int'(read_access) << 2);
++    expected      = read_access ? COEF_RESETS[target] : coef_extend(target, data);
++    reset_low     = HOLD_SYM_MIN * sym_period > SYM_RESET_NS ? HOLD_SYM_MIN * sym_period : SYM_RESET_NS;
++    phase_of_test = $sformatf("%s %s, reset %.2f clk_ring cycles after U", coef_name(target), access_name(read_access),
++                              quarters / 4.0);
++    coef_finding  = "";
++    errors_before = errors;
++
++    // Value to tell from the reset value
++    if (read_access) begin
++      ring_queue.push_back(frame(OP_WRITE, address, data));
++      ring_queue.push_back(frame(OP_READ, COEF_STATUS, 32'h0));
++      ring_sequence(1);
++      coef_status = ring_answers[1][31:0];
++      if (coef_status[0]) coef_wait(coef_status);
++      coef_check(ring_answers[0][45:44] === OK, $sformatf("write of %h before the read returned status %0d", data,
++                                                          ring_answers[0][45:44]));
++      coef_check(coef_status === 32'h0, $sformatf("COEF_STATUS %h after the write before the read", coef_status));
++    end
++
++    // Access at edge U. A frame takes 49 clk_ring cycles, so the ports can't
++    // show pending within 4 cycles of U, and every offset expects the access
++    // to be still pending when rst_sym_n falls.
++    ring_queue.push_back(frame(read_access ? OP_READ : OP_WRITE, address, read_access ? READ_FILLER : data));
++    ring_queue.push_back(frame(OP_READ, COEF_STATUS, 32'h0));
++    fork
++      ring_sequence(1);
++      begin
++        @(ring_executed);
++
++        // Lead the quarter point by 1 ns. On a whole cycle the reset would
++        // share a time step with a clk_ring edge, and the simulator's event
++        // order would decide whether the access was still pending.
++        #(quarters * ring_period / 4.0 - RESET_LEAD_NS);
++        assert_sym_reset();
++        #(reset_low);
++        rst_sym_n = 1'b1;
++      end
++    join
++    coef_check(ring_answers[0][45:44] === OK, $sformatf("access returned status %0d", ring_answers[0][45:44]));
++
++    // No access can be carried out before edge r, nor one of a table word
++    // before the sweep has written its last entry
++    earliest = address >= TABLE_BASE ? SWEEP_WORDS : 0;
++    if (executions[1].index < earliest) begin
++      coef_check(ring_answers[1][0] === 1'b1, $sformatf("COEF_STATUS %h in cycle r+%0d, before the access can be done",
++                                                        ring_answers[1][31:0], executions[1].index));
++    end
++
++    // Sweep and access done, then for a write the tap or word read back
++    done = 1'b0;
++    for (int poll = 0; poll < COEF_POLLS && !done; poll++) begin
++      ring_queue.push_back(frame(OP_READ, STATUS, 32'h0));
++      ring_queue.push_back(frame(OP_READ, COEF_STATUS, 32'h0));
++      if (!read_access) begin
++        ring_queue.push_back(frame(OP_READ, address, READ_FILLER));
++        ring_queue.push_back(frame(OP_READ, COEF_STATUS, 32'h0));
++      end
++      ring_queue.push_back(frame(OP_READ, COEF_DATA, 32'h0));
++      ring_sequence(1);
++      done = ring_answers[0][0] === 1'b1 && ring_answers[1][0] === 1'b0;
++    end
++    coef_check(done, $sformatf("STATUS %h, COEF_STATUS %h after %0d polls", ring_answers[0][31:0],
++                               ring_answers[1][31:0], COEF_POLLS));
++
++    if (done && read_access) begin
++      coef_check(ring_answers[1][31:0] === 32'h2, $sformatf("COEF_STATUS %h after the read", ring_answers[1][31:0]));
++      coef_check(ring_answers[2][31:0] === expected, $sformatf("COEF_DATA %h, expected the reset value %h",
++                                                               ring_answers[2][31:0], expected));
++    end
++
++    // The read back is answered BUSY if the acknowledge is late
++    if (done && !read_access) begin
++      coef_check(ring_answers[1][31:0] === 32'h0, $sformatf("COEF_STATUS %h after the write", ring_answers[1][31:0]));
++      coef_status = ring_answers[3][31:0];
++      value       = ring_answers[4][31:0];
++      if (ring_answers[2][45:44] !== OK) begin
++        coef_read(address, value);
++      end else if (coef_status[0]) begin
++        coef_wait(coef_status);
++        coef_check(coef_status === 32'h2, $sformatf("COEF_STATUS %h after the read back", coef_status));
++        read_register(COEF_DATA, value);
++      end else begin
++        coef_check(coef_status === 32'h2, $sformatf("COEF_STATUS %h after the read back", coef_status));
++      end
++      coef_check(value === expected, $sformatf("reads back %h, expected %h", value, expected));
++    end
++
++    passed = coef_finding == "" && errors == errors_before;
++    if (!passed) begin
++      $display("coef_reset FAIL: %s: %s", phase_of_test, coef_finding == "" ? "see the errors above" : coef_finding);
++    end
++  endtask
++
++  task automatic test_coef_reset();
++    bit passed;
++    int cases;
++    int failures;
++
++    adc_source = ADC_QUIET;
++    pcs_source = PCS_IDLE;
++
++    phase_of_test = "start";
++    start_both();
++    wait_sym_ready();
++    write_register(CTRL, 32'h0);
++    expect_register(ACTIVE, 32'h0, "ACTIVE with nothing enabled");
++    $display("coef_reset: %0d cases, %0d targets, read and write, resets %0d ns before %.2f to %.2f clk_ring cycles after U",
++             COEF_CASES, COEF_TARGETS, RESET_LEAD_NS, FIRST_QUARTER / 4.0, LAST_QUARTER / 4.0);
++
++    cases    = 0;
++    failures = 0;
++    for (int target = 0; target < COEF_TARGETS; target++) begin
++      for (int read_access = 0; read_access < 2; read_access++) begin
++        for (int quarters = FIRST_QUARTER; quarters <= LAST_QUARTER; quarters++) begin
++          coef_reset_case(target, read_access[0], quarters, passed);
++          cases++;
++          if (!passed) failures++;
++        end
++      end
++    end
++
++    phase_of_test = "summary";
++    $display("coef_reset: %0d cases run, %0d passed, %0d failed", cases, cases - failures, failures);
++    if (cases != COEF_CASES) fail($sformatf("%0d cases run, %0d expected", cases, COEF_CASES));
++    if (failures != 0) fail($sformatf("%0d of %0d cases failed", failures, cases));
++  endtask
++
++  // ---------------------------------------------------------------------------
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -2231,6 +2814,8 @@
+@@ -2231,6 +3008,8 @@
      ring_release      = 0.0;
      ctrl_shadow       = CTRL_RESET;
      drops_expected    = 0;
@@ -735,13 +929,16 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
      phase_of_test     = "start";
      foreach (output_mismatches[i]) output_mismatches[i] = 0;
      foreach (output_first[i]) output_first[i] = 0;
-@@ -2265,14 +2850,15 @@
+@@ -2265,14 +3044,18 @@
      // start state of zeros the reset synchronizers already read 0, and the
      // registers on gated clocks would never see their reset fall.
      run_clocks();
 -    watchdog(WATCHDOG_US);
-+    if (test inside {"crossing_hold", "quality", "quality_limits", "quality_reset"}) watchdog(LONG_WATCHDOG_US);
-+    else watchdog(WATCHDOG_US);
++    if (test inside {"crossing_hold", "quality", "quality_limits", "quality_reset", "coef_reset"}) begin
++      watchdog(LONG_WATCHDOG_US);
++    end else begin
++      watchdog(WATCHDOG_US);
++    end
      $display("test %s, clk_sym %.3f ns, clk_ring %.3f ns, seed %0d", test, sym_period, ring_period, seed);
      #(4.0 * ring_period);
      assert_sym_reset();
@@ -749,11 +946,11 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
  
      if (!(test inside {"workload", "vectors", "ring", "adaptation", "loop", "reset", "traffic", "echo_delay", "phase_bias",
 -                       "restore"})) begin
-+                       "restore", "crossing_hold", "quality", "quality_limits", "quality_reset"})) begin
++                       "restore", "crossing_hold", "quality", "quality_limits", "quality_reset", "coef_reset"})) begin
        fail($sformatf("no test named %s", test));
        finish_run();
      end
-@@ -2360,5 +2946,37 @@
+@@ -2360,5 +3143,45 @@
        finish_run();
      end
    end
@@ -786,6 +983,14 @@ diff -ruN a/tb/pma_rx_tb.sv b/tb/pma_rx_tb.sv
 +    wait (tests_go);
 +    if (test == "quality_reset") begin
 +      test_quality_reset();
++      finish_run();
++    end
++  end
++
++  initial begin
++    wait (tests_go);
++    if (test == "coef_reset") begin
++      test_coef_reset();
 +      finish_run();
 +    end
 +  end

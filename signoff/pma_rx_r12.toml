@@ -22,7 +22,7 @@ gds   = "build/pma_rx/flow/results/sky130hd/pma_rx/eco12elec/6_final.gds"
 # writes from the build's lists of swept cells, new flops and chains
 
 # The change's own targets: no start cell moved, and at most twice the
-# cells that the patch synthesizes to (1,501 copied cone cells and 145 new
+# cells that the patch synthesizes to (1,508 copied cone cells and 147 new
 # flops, build/r12/change/change.txt)
 [[goal]]
 figure = "cells_moved"
@@ -30,7 +30,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 3292
+max    = 3310
 
 # ----------------------------------------------------------------------------
 # Release 1.2 tests
@@ -44,4 +44,16 @@ max    = 3292
 top      = "pma_rx_tb"
 files    = ["build/r12/src/tb/pma_rx_line_pkg.sv", "build/r12/src/tb/pma_rx_tb.sv"]
 plusargs = ["+test=crossing_hold", "+test=quality +cases=build/r12/src/tests/cases",
-            "+test=quality_limits +cases=build/r12/src/tests/cases", "+test=quality_reset +cases=build/r12/src/tests/cases"]
+            "+test=quality_limits +cases=build/r12/src/tests/cases", "+test=quality_reset +cases=build/r12/src/tests/cases",
+            "+test=coef_reset"]
+
+# ----------------------------------------------------------------------------
+# Crossings of the change
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sym_n"]
+to     = ["u_sym_ring_reset.stage1", "u_sym_ring_reset.stage2"]
+modes  = ["func"]
+reason = "symbol reset brought into the ring domain for the coefficient crossing's done synchronizer, asserted at once and released through its reset synchronizer"
