@@ -29,7 +29,7 @@ block belongs to the chip, and the block's supply pins are its met4 straps.
    SRAMs               8 x sky130_sram_1kbyte_1rw1r_32x256_8
    Standard cells      549,861 instances with fill and taps (final report of the ECO stage)
    Utilization         44.03% at the floorplan, 46% in the final report
-   Signed off          no: signoff fails antenna (2 nets) and electrical (1 pin)
+   Signed off          yes, SIGNOFF PASS with 29 checks passed (run R26, section 10)
    ==================  ===============================================
 
 2 Ports
@@ -133,6 +133,12 @@ signoff's clocks check passed all 13 items on the released database, with
 global-route parasitics the project's measure read 101.75 ps at worst on
 clk_sym and 109.59 ps on clk_ring (run R25).
 
+clk_ring may stop between frames, with ring_upd low. The crossings hold
+their state while it is stopped and complete when it returns, so the status
+registers and COEF_STATUS are not brought up to date in that time. From
+release 1.2 it must run through a symbol reset, whose minimum low time is
+counted in clk_ring cycles as well (pma_rx Interface, section 6).
+
 4 Resets
 ========
 
@@ -146,9 +152,21 @@ Interface, section 6, says what each reset clears.
    ===========  ======  ==============================  ==================
    Reset        Edge    Minimum low time                Release
    ===========  ======  ==============================  ==================
-   rst_sym_n    West    12 clk_sym cycles (160 ns)      free, either order
+   rst_sym_n    West    4 clk_sym cycles (53.3 ns)      free, either order
    rst_ring_n   North   4 clk_ring cycles (160 ns)      free, either order
    ===========  ======  ==============================  ==================
+
+A symbol reset near this minimum can delay the adoption of a waiting
+configuration word by a few edges. Release 1.2 raises the minimum (pma_rx
+Interface, sections 6 and 8).
+
+Release 1.1 can lose a coefficient access that is accepted 2 to 4 clk_ring
+cycles (3 to 5 for a table word) before rst_sym_n falls. It is reported
+done during the reset and is not carried out, so a write leaves the reset
+value and a read returns the value from before the reset. With release 1.1
+the master must repeat an access whose acceptance came that close to a
+symbol reset. Release 1.2 carries such an access out after the reset
+(pma_rx Interface, section 8).
 
 The constraints time each reset input to the first synchronizer stage
 within one clk_sym period (13.333 ns) with no hold check.

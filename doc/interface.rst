@@ -92,8 +92,11 @@ the PCS is idle.
 ==============
 
 The samples are registered at every edge. The sample pair registered at
-edge t is sample t. The detected symbol of sample t is driven on pcs_rx_sym
-during cycle t+24 (receive latency 24 edges, limit 32). The far-end
+edge t is sample t. The decision made on sample t is driven on pcs_rx_sym
+during cycle t+24. It is the far-end symbol whose cursor sample, the one at
+the FFE's main tap (afe_adc0 of sample t-2), was registered two edges
+earlier. The receive latency is therefore 26 edges from the input register
+to the output register, against a limit of 32. The far-end
 transmitter uses the same precoder, and the slice removes it with the
 postcoder a[t] = (x̂[t] - x̂[t-2]) mod 3, coded as in section 1.
 
@@ -142,7 +145,7 @@ frame register in the same edge.
    ======  ========  ============================================================
    2'b00   OK        register access done, or coefficient access accepted
    2'b01   BUSY      coefficient access refused: an earlier one is still pending
-   2'b10   REFUSED   coefficient access refused: symbol domain in reset or sweep
+   2'b10   REFUSED   coefficient access refused: STATUS.sym_ready reads 0
    2'b11   ERROR     unmapped address, or a write to a read-only register
    ======  ========  ============================================================
 
@@ -156,7 +159,8 @@ REFUSED. An accepted coefficient access returns its data field unchanged.
 
 Registers live in the ring domain. The configuration registers are read and
 written at once. The status registers show a snapshot that the symbol domain
-sends continuously (section 5.4). Reset values are those after rst_ring_n.
+sends continuously (section 5.4), except STATUS.sym_ready. Reset values are
+those after rst_ring_n.
 
 .. table:: Registers
 
@@ -183,9 +187,16 @@ Bits not listed read 0 and ignore writes. A write to a read-only register
 returns ERROR. Any other address below 0x400 returns ERROR.
 
 sym_ready is high when the symbol domain is out of reset and its table
-sweep has ended. cfg_adopted is high once the symbol domain has adopted a
-configuration word since its last reset. unused_codes and dropped_updates
-count from 0 after a reset of the symbol domain and stop at 0xFFFF.
+sweep has ended. It is a level synchronized into the ring domain on its own,
+not a field of the snapshot. It reads 0 within 2 clk_ring cycles after
+rst_sym_n falls, and 1 within 2 clk_ring cycles after edge r+244, the second
+edge after the sweep's last write (section 6). A read of STATUS can
+therefore show sym_ready 0 beside a snapshot from before the reset, or 1
+beside a phase code taken some cycles before the sweep ended.
+
+cfg_adopted is high once the symbol domain has adopted a configuration word
+since its last reset. unused_codes and dropped_updates count from 0 after a
+reset of the symbol domain and stop at 0xFFFF.
 
 5.3 Step sizes and loop gains
 -----------------------------
@@ -205,6 +216,39 @@ smaller step.
    kp_shift    15:12  0
    ki_shift    19:16  8
    ==========  =====  ======
+
+The ranges below come from closed-loop runs of the reference model on its
+channel model (scripts/startup_ranges.py, 1.5 LSB of noise, echo_delay 0).
+A run converges when fewer than 1 in 1,000 decisions are wrong over its
+last 20,000 symbols and the phase code does not slip. The echo is measured
+at the subtract point, where the FFE's reset value (a unit main tap) leaves
+it at its ADC size, in units of the level step A.
+
+.. table:: Start-up ranges at the STEP reset value
+
+   ======================================  ===============================  ==================================
+   Condition                               Converges from reset             Fails
+   ======================================  ===============================  ==================================
+   Echo, every adaptation bit of CTRL set  up to 0.32 A rms (1.08 A peak,   0.35 A rms and more leave 2e-3 to
+   (200,000 symbols, three seeds)          0.28 of the far-end signal)      3.5e-2 of decisions wrong
+   Far-end rate offset (300,000 symbols,   -50 to +75 ppm in steps of 25    +100 and -100 ppm
+   echo 0.27 A rms, two seeds)             (-75 ppm not run)
+   ======================================  ===============================  ==================================
+
+No start-up sequence of the registers extends the echo range in these
+runs. With the far end silent and only table_adapt and tail_adapt set for
+50,000 to 300,000 symbols, the cancellers adapt on the detector's wrong
+decisions, and with an echo of 0.41 A rms and more the runs end with as
+many wrong decisions as those that set every bit from reset, or more. A
+larger echo, as on a long line, is therefore outside what the slice
+acquires from reset.
+
+A larger rate offset needs a larger integral gain. With ki_shift 4 the loop
+acquired up to 300 ppm and with ki_shift 0 up to 1,600 ppm, the highest
+offset run, within 300,000 symbols, with no loss at 0 ppm. The integrator
+bounds any setting to 1,953 ppm. While the loop tracks an offset the phase
+code wraps every 10^6/ppm symbols, and each wrap drops or repeats one
+far-end symbol.
 
 5.4 Configuration and status crossing
 -------------------------------------
@@ -234,7 +278,10 @@ Status crosses the other way by the same scheme, with the snapshot loaded
 only while its handshake is idle and the symbol domain is out of reset. The
 snapshot is taken at the edge at which the symbol domain loads its transfer
 register, and it is new in the status registers within 12 clk_ring cycles.
-While rst_sym_n is low the status registers show only a snapshot that the
+Every status field other than STATUS.sym_ready comes from one snapshot,
+which the ring domain loads at a single clk_ring edge, so no register mixes
+two snapshots. QUALITY.valid is in addition gated by sym_ready (section
+5.6). While rst_sym_n is low these fields show the last snapshot that the
 symbol domain took before the reset.
 
 5.5 Coefficient access
@@ -256,13 +303,39 @@ Other addresses from 0x400 return ERROR. A write takes the low bits of the
 data field. Table words 243 to 255 exist and can be accessed, but the
 estimate never reads them.
 
-A coefficient access is accepted (OK) when no earlier one is pending and the
-symbol domain is ready (STATUS.sym_ready as seen in the ring domain). It is
-refused with BUSY while an earlier access is pending, and with REFUSED while
-the symbol domain is in reset or sweeping. An accepted access sets
-COEF_STATUS.pending. When the symbol domain has carried it out, pending
-falls, and a read sets read_valid and loads COEF_DATA. A completed write
-clears read_valid and leaves COEF_DATA as it is. The master polls
+A coefficient access is accepted (OK) when no earlier one is pending and
+STATUS.sym_ready, as the ring domain sees it, is 1. It is refused with BUSY
+while an earlier access is pending, and with REFUSED while that view of
+sym_ready is 0. The view lags the symbol domain (section 5.2), so an access
+can still be accepted just after rst_sym_n has fallen. An access accepted
+before the view falls stays pending through the reset and is carried out
+after it (section 6).
+
+An accepted access sets COEF_STATUS.pending, and the symbol domain carries
+it out as the table below gives. Edge s is the clk_sym edge at which the
+first synchronizer stage takes the request. It is the first edge after the
+upd edge U of the command, or the next one when the request changes too
+close to that edge, so s comes at most one clk_sym cycle after U.
+
+.. table:: Coefficient access timing
+
+   ==========  ==================================  ===============  ===============
+   Target      Carried out                         Carried out by   pending low by
+   ==========  ==================================  ===============  ===============
+   Tap         at edge s+3                         U + 53.3 ns      U + 186.7 ns
+   Table word  in cycle s+4, or in cycle r+243     U + 66.7 ns      U + 213.3 ns
+               if that is later
+   ==========  ==================================  ===============  ===============
+
+A tap write loads the tap at edge s+3, and a tap read samples it at that
+edge. Cycle r+243 is the first after the sweep's last write, and the latest
+times in the table do not apply to a table access that the sweep delays. The
+symbol domain raises its done flag at the edge after a tap access and at the
+second edge after a table access's cycle. pending falls at the third
+clk_ring edge after the one that first takes the flag, within 3 clk_ring
+cycles (120 ns) of it, and a read sets read_valid and loads COEF_DATA at the
+same edge. A completed write clears read_valid and leaves COEF_DATA as it
+is. Both keep their values while an access is pending. The master polls
 COEF_STATUS, and then reads COEF_DATA, with ordinary register reads. The
 acknowledge takes up to four clk_ring cycles to return after pending falls,
 and a new access in that time is refused with BUSY.
@@ -303,24 +376,28 @@ alone: the link monitor reads it together with the PCS's link status.
 
 Both resets are asynchronous inputs. Each is synchronized to its own clock
 with asynchronous assertion and a release after two edges of that clock.
-test_mode bypasses both synchronizers so that scan controls the resets.
+From release 1.2 the symbol reset is also synchronized to clk_ring, where
+it clears the coefficient crossing's done synchronizer (section 5.5).
+test_mode bypasses every reset synchronizer so that scan controls the
+resets.
 
 .. table:: Resets
 
    ===========  ==============================  ===============================================
    Reset        Minimum low time                Clears
    ===========  ==============================  ===============================================
-   rst_sym_n    12 clk_sym cycles (160 ns)      every symbol-domain register, coefficients to
-                                                their reset values, starts the table sweep
+   rst_sym_n    12 clk_sym cycles and           every symbol-domain register, coefficients to
+                4 clk_ring cycles, 160 ns       their reset values, starts the table sweep
+                at 75 and 25 MHz
    rst_ring_n   4 clk_ring cycles (160 ns)      frame, registers, pending coefficient access
    ===========  ==============================  ===============================================
 
 The minimum covers the two synchronizer stages and the handshake registers
 of the crossings, which must be low before the release. That of rst_sym_n
 also covers a status load that the ring side has under way when the reset
-asserts, since the ring side takes a raised request up to four clk_ring
-cycles later and the symbol side loads a new snapshot at the first edge
-after the release. It was 4 clk_sym cycles up to release 1.1. Both resets
+asserts. The ring side takes a raised request up to four clk_ring cycles
+later, and the symbol side loads a new snapshot at the first edge after the
+release, so the minimum is counted in cycles of both clocks. Both resets
 may be low together. The order of their release is free.
 
 The synchronized symbol reset is released at the second rising edge of
@@ -343,15 +420,19 @@ A reset of the symbol domain alone:
   tables by a new sweep,
 - leaves the ring registers as they are. The configuration is sent again
   and is in force before the sweep ends. The status registers keep their last
-  snapshot until new ones arrive, and STATUS.sym_ready reads 0 within 12
-  clk_ring cycles,
+  snapshot until new ones arrive, and STATUS.sym_ready falls as section 5.2
+  gives,
 - clears the quality window and the quality register. QUALITY.valid reads 0
   as soon as STATUS.sym_ready reads 0, while mse and sqi keep the last
   snapshot's values. The first snapshot after the reset carries mse 0, sqi 0
   and valid 0, and QUALITY reads so until the first window after the reset
   has ended,
-- leaves a pending coefficient access pending. It is carried out after the
-  reset has ended, after the sweep for a table entry.
+- leaves pending a coefficient access accepted before STATUS.sym_ready fell
+  in the ring domain (section 5.5). The access is carried out after the
+  reset, after the sweep for a table entry, and is reported then. An access
+  that the symbol domain carried out shortly before the reset but had not
+  yet reported is carried out again, so a write is in force afterwards and a
+  read returns a value from after the reset.
 
 A reset of the ring domain alone:
 
@@ -360,8 +441,9 @@ A reset of the ring domain alone:
 - sends the reset values of CTRL, STEP and DETECT to the symbol domain,
   which adopts them within 12 clk_ring cycles of the release,
 - leaves the symbol domain running. An access that the symbol domain had
-  already adopted is carried out, but the ring domain does not report it.
-  The master must repeat an access that was under way,
+  already adopted is carried out before any access accepted after the
+  release, but the ring domain does not report it. The master must repeat
+  an access that was under way,
 - leaves the quality window running. QUALITY reads 0 during the reset and
   until the first snapshot after the release, within 12 clk_ring cycles,
   and then the symbol domain's last window, valid only once sym_ready is 1
@@ -410,9 +492,27 @@ resource or edge is given below.
 8 Changes in Release 1.2
 ========================
 
-Release 1.2 adds QUALITY (section 5.6), sets the ID version to 2, and loads
-each crossing's transfer register only while its own domain is out of reset
-(section 5.4). In release 1.1 a reset of the sending domain could change a
-word while the other side loaded it. The minimum low time of rst_sym_n
-grows from 4 to 12 clk_sym cycles (section 6). Nothing else seen at the
-ports or registers changes.
+The changes from release 1.1 that are seen at the ports and registers are
+listed below. Nothing else changes.
+
+.. table:: Changes from release 1.1
+
+   ===============================  ==========================================  =====================================  =======
+   Item                             Release 1.1                                 Release 1.2                            Section
+   ===============================  ==========================================  =====================================  =======
+   QUALITY                          none, 0x015 returns ERROR                   added                                  5.6
+   ID version                       1                                           2                                      5.2
+   Crossing transfer registers      also loaded while the sending domain is     loaded only while the sending domain   5.4
+                                    in reset, so a reset could change a word    is out of reset
+                                    while the other side loaded it
+   Minimum low time of rst_sym_n    4 clk_sym cycles (53.3 ns)                  as in section 6                        6
+   Waiting configuration word       at edge r+2 after a symbol reset of at      at edge r+2                            5.4
+                                    least 12 clk_sym cycles, by edge r+5
+                                    after a shorter one
+   Access pending at rst_sym_n      one accepted 2 to 4 clk_ring cycles         carried out after the reset and        5.5, 6
+                                    before (3 to 5 for a table word) can be     reported then
+                                    reported done during the reset and is lost
+   ===============================  ==========================================  =====================================  =======
+
+A lost write leaves the coefficient at its reset value, and a lost read
+returns the value from before the reset.

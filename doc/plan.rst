@@ -234,7 +234,7 @@ lowest v on a tie. Registered at edge t+7:
 
 The postcoder gives a[t-14] = (x̂[t-14] - x̂[t-16]) mod 3 and the output
 register drives it in cycle t+10, 24 cycles after sample t-14 was
-registered. Metrics and survivors reset to 0.
+registered. Metrics and every survivor symbol, S_s[0] included, reset to 0.
 
 3.7 Timing recovery
 -------------------
@@ -281,6 +281,18 @@ sending domain cleared the handshake, so the register was reloaded with
 reset values while the receiving side could still be loading the previous
 word. Requests and acknowledges follow a four-phase handshake through
 sync_2ff synchronizers.
+
+From release 1.2 the ring side's synchronizer of the coefficient
+crossing's done flag is also cleared while the symbol domain is in reset,
+by the symbol reset brought into clk_ring through a reset synchronizer of
+its own (asserted at once, released at the second clk_ring edge). In
+release 1.1 a done flag that this synchronizer took just before a symbol
+reset completed the access on the ring side after the reset had returned
+the coefficient to its reset value, and the request fell, so the access was
+lost. Now the request stays up through the reset and the access is carried
+out again after it. The configuration and status crossings carry their
+words continuously, so an acknowledge cleared in the same way only delays
+the next word.
 
 3.9 Link quality
 ----------------
@@ -765,8 +777,9 @@ table updates at one symbol per cycle.
 8 Release 1.2
 =============
 
-Release 1.2 adds the link quality register and holds both crossings'
-transfer registers through a reset of the sending domain. It is made as a
+Release 1.2 adds the link quality register, holds both crossings'
+transfer registers through a reset of the sending domain, and keeps a
+coefficient access pending through a symbol reset. It is made as a
 functional ECO on the signed-off database of release 1.1, whose RTL, model,
 testbench and flow scripts stay as they are, so that make still rebuilds
 release 1.1 exactly.
@@ -788,7 +801,10 @@ pin, clock or mode changes.
    Status snapshot                      20 bits wider, carrying the quality register
    Status and configuration crossings   transfer register loaded only while the handshake is idle
                                         and its own domain is out of reset (section 3.8)
-   rst_sym_n minimum low time           12 clk_sym cycles (160 ns), from 4
+   Coefficient crossing                 done synchronizer also cleared in a symbol reset, so an
+                                        access pending then is carried out after it (section 3.8)
+   rst_sym_n minimum low time           counted in both clocks, from 4 clk_sym cycles to that of
+                                        the pma_rx Interface, section 6
    ===================================  ==========================================================
 
 The RTL, model and testbench changes are the patches eco/rtl.patch,

@@ -145,7 +145,7 @@ run signoff/pma_rx_r12.toml, bench).
 | Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup +0.2235 ns, hold +0.0697 ns at worst over ss and ff in both modes (signoff slack, 42 of 42); no pin over the slew, capacitance or fanout limits (signoff electrical, 19 of 19) | R26 | 8cd0185 |
 | Detailed route | no router fault | 0 faults after the route and each of its three antenna rounds (R25), and after the ECO's route and its two antenna rounds (R26); signoff routing passes | R26 | 8cd0185 |
 | Throughput | 1 symbol a cycle, transmit and receive | 1.000 | bench, test=workload | 9a8035f |
-| Receive latency | 32 cycles at most | 26 | bench, test=workload | 9a8035f |
+| Receive latency | 32 cycles at most, input register to output register | 26, from the edge that registers the far-end symbol's cursor sample (pma_rx Interface, section 4) | bench, test=workload | 9a8035f |
 | Size | about 38,000 cells, ceiling 76,000 | 87,902 mapped cells at freeze (Yosys's count, SRAMs aside), TAIL_TAPS = 48 | R11 | 9a8035f |
 | Starting utilization | 44% | 44.03% (46% final) | R25, R26 | 9cab98a |
 | Outline | 1.6:1, die at most 5,326,000 um2 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze | R11 | 7be79ac |
