@@ -16,6 +16,7 @@ set started [clock seconds]
 source $::env(PMA_RX_ROOT)/flow/clock_trunk_hold.tcl
 source $::env(PMA_RX_ROOT)/flow/sram_pin_access.tcl
 source $::env(PMA_RX_ROOT)/flow/eco_slew.tcl
+source $::env(PMA_RX_ROOT)/flow/eco12_sram_slew.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_place.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_clock_leaves.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_scan.tcl
@@ -288,6 +289,7 @@ repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $held
 eco_slew::repair $::env(REPORTS_DIR)/6_0_eco12_slew.rpt
+eco12_sram_slew::repair
 
 eco12_place::legalize $block $placed
 check_placement -verbose

@@ -131,7 +131,8 @@ R12_MODES   := func shift
 
 $(R12_ECO)/6_final.odb: $(R12_CHANGE)/r12_1_netlist.odb $(R12_CHANGE)/new_flops.tsv $(R12_NETLIST) \
                         $(ROOT)/flow/eco12.tcl $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_clock_leaves.tcl \
-                        $(ROOT)/flow/eco12_scan.tcl $(ROOT)/flow/eco12_timing.tcl $(ROOT)/flow/eco_extract.tcl
+                        $(ROOT)/flow/eco12_scan.tcl $(ROOT)/flow/eco12_timing.tcl $(ROOT)/flow/eco_extract.tcl \
+                        $(ROOT)/flow/eco12_sram_slew.tcl $(ROOT)/flow/eco_slew.tcl
 	rm -rf $(call VARIANT,eco12)
 	mkdir -p $(call VARIANT,eco12)
 	cp $(call RESULTS,eco)/6_final.odb $(R12_ECO)/6_0_eco_in.odb
