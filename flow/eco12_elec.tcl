@@ -10,10 +10,10 @@
 # buffer at all. This stage reads the fix stage's final database with its
 # extraction at ss and ff, and splits every net over a slew or capacitance
 # limit that a new cell drives or loads by a new buf_8 beside its driver:
-# a released driver gives the buffer its new loads and keeps its released
-# ones, and a new driver gives the buffer all its loads. Only the new
-# buffers move; their nets are routed again with the clock trunks held, and
-# the stage ends as the fix stage does.
+# a released driver gives the buffer its new loads and its released loads
+# beyond 50 um and keeps the rest, and a new driver gives the buffer all
+# its loads. Only the new buffers move; their nets are routed again with the
+# clock trunks held, and the stage ends as the fix stage does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_elec_in.odb 6_0_elec_in.sdc
@@ -108,6 +108,7 @@ reserved_blockages_lift
 global_route -start_incremental
 
 set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set nets [dict create]
 set count 0
 set left {}
@@ -142,21 +143,35 @@ foreach name [dict keys $over] {
     lappend left $name
     continue
   }
+  # A released driver keeps its released loads within reach and gives the
+  # buffer the rest. Kept whole, detect[22]'s sdfrtp_1 drove a released load
+  # 160 um away and read 131.8 fF and 1.70 ns in R46's signoff.
   set released_driver [dict exists $released_cells [[$driver getInst] getName]]
+  set staying {}
+  set far_released 0
   if {$released_driver} {
     set moving $new_loads
+    lassign [elec_center [$driver getInst]] dx dy
+    foreach iterm $released_loads {
+      lassign [elec_center [$iterm getInst]] lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) > $reach} {
+        lappend moving $iterm
+        incr far_released
+      } else {
+        lappend staying $iterm
+      }
+    }
   } else {
     set moving [concat $released_loads $new_loads]
   }
   if {![llength $moving]} {
-    puts "eco12_elec: net $name has a released driver and no new load, not split"
+    puts "eco12_elec: net $name has a released driver and only released loads within reach, not split"
     lappend left $name
     continue
   }
   # A diode stands beside the load that it protects and goes with it: left
   # on the driver's side, a trial on R37's database kept the whole wire
   # there and the driver's slew at 6.69 ns
-  set staying [expr {$released_driver ? $released_loads : {}}]
   set diodes_moved 0
   foreach diode $diodes {
     lassign [elec_center [$diode getInst]] dx dy
@@ -191,7 +206,7 @@ foreach name [dict keys $over] {
   dict set nets [$output getName] 1
   puts "eco12_elec: net $name split by [$cell getName]: [expr {$released_driver ? "released" : "new"}] driver,\
         [llength $released_loads] released and [llength $new_loads] new loads, [expr {[llength $moving] - $diodes_moved}] loads\
-        and $diodes_moved of [llength $diodes] diodes moved to the buffer"
+        ($far_released released beyond 50 um) and $diodes_moved of [llength $diodes] diodes moved to the buffer"
 }
 puts "eco12_elec: $count nets split, [llength $left] over a limit left as they are: [lrange $left 0 19]"
 
