@@ -194,15 +194,23 @@ FLOORPLAN = $(call RESULTS,base)/2_floorplan.odb
 SYNTH_VARIANT ?= base
 PADDING   = --padding $(RULES)/padding.tcl
 
-# Every check runs, and the target fails at the end if any of them failed
+# Every check runs, and the target fails at the end if any of them failed.
+# The clock tree and SRAM slew checks read the final database's extraction
+# with the kit's max RC rules at ss and min RC at ff.
+CHECK_RC = $(ROOT)/build/checks/$(FINAL_VARIANT)
+
 checks:
 	status=0; \
+	rm -rf $(CHECK_RC); \
+	EXTRACT_DB=$(FINAL) EXTRACT_OUT=$(CHECK_RC) openroad -exit -no_init -threads $(NUM_CORES) scripts/extract_corners.tcl || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN) $(PADDING) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(FINAL) $(PADDING) || status=1; \
 	openroad -python -exit scripts/check_reserved_tracks.py $(FINAL) || status=1; \
 	TRUNK_DB=$(FINAL) openroad -exit scripts/check_clock_trunks.tcl || status=1; \
 	openroad -python -exit scripts/check_padding.py $(FINAL) $(PADDING) || status=1; \
-	CLOCK_DB=$(FINAL) CLOCK_FLOORPLAN_DB=$(FLOORPLAN) openroad -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
+	CLOCK_DB=$(FINAL) CLOCK_FLOORPLAN_DB=$(FLOORPLAN) CLOCK_SPEF_SLOW=$(CHECK_RC)/slow.spef CLOCK_SPEF_FAST=$(CHECK_RC)/fast.spef \
+	  openroad -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl || status=1; \
+	SLEW_DB=$(FINAL) SLEW_SPEF=$(CHECK_RC)/slow.spef openroad -exit -no_init scripts/check_sram_slew.tcl || status=1; \
 	python3 scripts/scan_shift.py $(FINAL) || status=1; \
 	scripts/check_reset_x.sh $(call RESULTS,$(SYNTH_VARIANT))/1_2_yosys.v $(ROOT)/build/reset_x/$(SYNTH_VARIANT) || status=1; \
 	exit $$status
@@ -311,6 +319,9 @@ checks-bad:
 	! CLOCK_DB=$(BAD_BUILT)/clock_tree_bad.def CLOCK_SDC=$(CASES)/clock_tree_bad/clock_tree_bad.sdc CLOCK_SRAM_PINS=2 \
 	    openroad -exit $(ROOT)/scripts/check_clock_tree.tcl > $(CI_LOGS)/clock_tree_bad.log 2>&1
 	grep -q '^check_clock_tree: 2 misses' $(CI_LOGS)/clock_tree_bad.log
+	! SLEW_DB=$(BAD_BUILT)/sram_slew_bad.def SLEW_SDC=$(CASES)/sram_slew_bad/sram_slew_bad.sdc SLEW_SRAM_PINS=55 \
+	    openroad -exit -no_init $(ROOT)/scripts/check_sram_slew.tcl > $(CI_LOGS)/sram_slew_bad.log 2>&1
+	grep -q '^check_sram_slew: 2 misses' $(CI_LOGS)/sram_slew_bad.log
 	echo "checks-bad: every check failed on its bad case"
 
 # The ECO's slew step must stop on a report line that names a violation in

@@ -49,8 +49,8 @@ set_load 0.010 [all_outputs]
 
 # The cells' own limit at the slow corner. It holds the SRAM inputs as well,
 # because set_max_transition takes no pins and their Liberty asks 0.04 ns,
-# which no cell meets at this corner. Buffers placed beside the pins keep
-# them under 0.15 ns, which is as far as the SRAM view can be trusted.
+# which no cell meets at this corner. The 0.15 ns to which the SRAM view can
+# be trusted is held by make checks on the extracted layout (check_sram_slew).
 set_max_transition 1.5 [current_design]
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,8 @@ namespace eval eco_slew {
 }
 
 # Pins of standard cells over their slew limit, with limit and slew, from
-# the timing report, which the session's SPEF and repairs give
+# the timing report, which the session's SPEF and repairs give. Other pins
+# over their limit (the SRAMs') are listed and left.
 proc eco_slew::violators {report} {
   report_check_types -max_slew -violators -digits 4 > $report
   set pins {}
@@ -30,6 +31,10 @@ proc eco_slew::violators {report} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm ne "NULL" && [string match sky130_fd_sc_hd__* [[[$iterm getInst] getMaster] getName]]} {
       lappend pins $violation
+    } elseif {$iterm ne "NULL"} {
+      puts "eco_slew: $name of [[[$iterm getInst] getMaster] getName] at [lindex $violation 2] ns against [lindex $violation 1] is left"
+    } else {
+      puts "eco_slew: $name at [lindex $violation 2] ns against [lindex $violation 1] is no instance pin and is left"
     }
   }
   return $pins

@@ -16,7 +16,8 @@ proc setting {name default} {
 
 set database  [setting CLOCK_DB $base/6_final.odb]
 set floorplan [setting CLOCK_FLOORPLAN_DB [file dirname $database]/2_floorplan.odb]
-set spef      [setting CLOCK_SPEF [file rootname $database].spef]
+set spef_slow [setting CLOCK_SPEF_SLOW ""]
+set spef_fast [setting CLOCK_SPEF_FAST ""]
 set sdc       [setting CLOCK_SDC $root/constraints/func.sdc]
 set sram_lib  [setting CLOCK_SRAM_LIB $root/build/pma_rx/flow/views/${sram}_TT_1p8V_25C.lib]
 set sram_pins [setting CLOCK_SRAM_PINS 16]
@@ -70,17 +71,22 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-source [setting FLOW_HOME /opt/orfs/flow]/platforms/sky130hd/setRC.tcl
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics "extracted ([file tail $spef])"
-} elseif {![catch {estimate_parasitics -global_routing}]} {
-  set parasitics "estimated from the global route"
-} else {
+# A routed database is judged on its extraction with the kit's max RC rules
+# at the slow corner and min RC at the fast one. Only a DEF without wires,
+# as the bad case, takes the placement estimate.
+if {[file extension $database] eq ".def"} {
+  source [setting FLOW_HOME /opt/orfs/flow]/platforms/sky130hd/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "estimated from the placement"
+  puts "info  parasitics estimated from the placement"
+} else {
+  foreach {corner spef} [list slow $spef_slow fast $spef_fast] {
+    if {$spef eq "" || ![file exists $spef]} {
+      cannot_run "no $corner corner SPEF (CLOCK_SPEF_[string toupper $corner]: '$spef')"
+    }
+    read_spef -corner $corner $spef
+    puts "info  parasitics at the $corner corner extracted ([file tail [file dirname $spef]]/[file tail $spef])"
+  }
 }
-puts "info  parasitics $parasitics"
 
 # ----------------------------------------------------------------------------
 # Sinks

@@ -37,11 +37,11 @@ reason = "the scan chains are stitched after global placement"
 
 # The SRAM's Liberty asks 0.04 ns on its address and mask inputs, which no
 # cell of the kit meets at the slow corner. An SDC can't limit a pin, so the
-# design limit of 1.5 ns holds them, and buffers beside the pins keep them
-# under 0.15 ns.
+# design limit of 1.5 ns holds them here, and make checks holds every SRAM
+# signal input to 0.15 ns at ss on the max RC extraction (check_sram_slew).
 [[timing.macro_pin]]
 name   = ["g_table*/u_sram/u_macro/addr0*", "g_table*/u_sram/u_macro/addr1*", "g_table*/u_sram/u_macro/wmask0*"]
-reason = "0.04 ns input slew limit of the kit's SRAM view is met by no cell at the slow corner, so the SDC's design limit of 1.5 ns holds these pins"
+reason = "0.04 ns input slew limit of the kit's SRAM view is met by no cell at the slow corner, so the SDC's design limit of 1.5 ns holds these pins here, and the project's SRAM slew check holds them to 0.15 ns at ss"
 
 [[allow]]
 what   = "latch"
@@ -116,4 +116,7 @@ reason = "coefficient read result held while the synchronized done flag takes it
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_ring.u_status_cdc.snapshot"]
-reason = "status snapshot held while the synchronized ready flag takes it"
+to     = ["u_register_ring.u_status_cdc.status_*", "u_register_ring.u_status_cdc.phase_code",
+          "u_register_ring.u_status_cdc.unused_codes", "u_register_ring.u_status_cdc.dropped_updates",
+          "u_register_ring.u_status_cdc.loop_value"]
+reason = "status snapshot held in its transfer register while the synchronized request loads it into the status registers"

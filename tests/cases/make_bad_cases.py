@@ -2,9 +2,9 @@
 # make_bad_cases.py    Bad layouts for the final-layout checks
 # ============================================================================
 
-# Writes the bad case of the padding, reserved-track, clock-trunk and
-# clock-tree checks as DEF into the folder given, where make checks-bad
-# reads them. Each case holds one fault of each kind that its check reports.
+# Writes the bad case of the padding, reserved-track, clock-trunk,
+# clock-tree and SRAM slew checks as DEF into the folder given, where make
+# checks-bad reads them. Each case holds one fault of each kind that its check reports.
 
 import os
 import sys
@@ -151,9 +151,32 @@ def clock_tree_case():
     return header((1100000, 600000)) + components(cells) + pins(ports) + nets(wires)
 
 
+# ----------------------------------------------------------------------------
+# SRAM input slew
+# ----------------------------------------------------------------------------
+
+# Two misses: din0[0] driven by a buf_1 about 700 um away, and csb0 left
+# open. addr0[0] has a buf_8 beside its pin, and the other inputs share a
+# tie cell, which does not switch.
+def sram_slew_case():
+    cells = [("u_sram", SRAM, 550000, 100000, "N", "FIXED"),
+             ("u_near", "sky130_fd_sc_hd__buf_8", 624000, 92480, "N", "PLACED"),
+             ("u_far", "sky130_fd_sc_hd__buf_1", 20240, 10880, "N", "PLACED"),
+             ("u_tie", "sky130_fd_sc_hd__conb_1", 560000, 92480, "N", "PLACED")]
+    ports = [("data_in", "met3", 400, 150, 400, 11920)]
+    tied = [f"din0[{bit}]" for bit in range(1, 32)] + [f"addr0[{bit}]" for bit in range(1, 8)]
+    tied += [f"addr1[{bit}]" for bit in range(8)] + [f"wmask0[{bit}]" for bit in range(4)] + ["csb1", "web0"]
+    wires = [("data_in", [("PIN", "data_in"), ("u_near", "A"), ("u_far", "A")], []),
+             ("near", [("u_near", "X"), ("u_sram", "addr0[0]")], []),
+             ("far", [("u_far", "X"), ("u_sram", "din0[0]")], []),
+             ("tied", [("u_tie", "LO")] + [("u_sram", pin) for pin in tied], [])]
+    return header((1100000, 600000)) + components(cells) + pins(ports) + nets(wires)
+
+
 folder = sys.argv[1]
 os.makedirs(folder, exist_ok=True)
 for name, build in (("padding_bad", padding_case), ("reserved_tracks_bad", reserved_tracks_case),
-                    ("clock_trunks_bad", clock_trunks_case), ("clock_tree_bad", clock_tree_case)):
+                    ("clock_trunks_bad", clock_trunks_case), ("clock_tree_bad", clock_tree_case),
+                    ("sram_slew_bad", sram_slew_case)):
     with open(os.path.join(folder, name + ".def"), "w") as out:
         out.write("\n".join(build() + ["END DESIGN"]) + "\n")
