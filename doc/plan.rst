@@ -572,17 +572,28 @@ clock tree.
 set_max_transition applies to ports, clocks and the design only, so the SDC
 holds the SRAM inputs to the cells' 1.5 ns, and signoff holds the address
 and mask inputs, whose view asks 0.04 ns, to the same limit. The 0.15 ns is
-kept by the flow instead. Its run-time copy of the SRAM view states 0.15 ns
-on every signal input, which repair then meets, and placement puts a driver
-beside each pin. Before detailed placement every switching signal
+aimed at by the flow and judged by the project's SRAM slew check on the
+final layout. The flow's run-time copy of the SRAM view states 0.15 ns on
+every signal input for repair, and placement puts a driver beside each
+pin. Before detailed placement every switching signal
 input gets a buffer of its own, placed just outside the macro edge that
 holds the pin, legalized and then held in place (FIRM) so that later
 placement passes cannot pull it towards its fan-in. The soft blockages do
 not bind the legalizer, so the buffers of the read-side and write-side pins
 stay in the channels. An edge flush with the core has no rows beyond it, so
 the buffer of a pin there stands round the nearer corner of the macro,
-about 80 um away. It is a buf_8, because a buf_4 there reached 0.17 ns with
-placement parasitics. The tied inputs get no buffer. The floorplan puts
+about 80 um away. It was meant to be a buf_8, because a buf_4 there reached
+0.17 ns with placement parasitics, but the macros stand 0.15 um inside the
+core edge, so flow/sram_drivers.tcl did not see the edge as flush: these
+pins got a buf_4, which the legalizer moved round the corner. The repair
+at global route then split their nets with wire buffers beside that
+driver (buf_2 and buf_1 in a chain), which leaves a buf_1 to drive the
+80 to 90 um to the pin. On release 1.1's database 27 of the 400 switching
+inputs (addr1[3:1] of every macro, and addr0[2], [6] and [7] of one)
+read 0.17 to 0.80 ns at ss on the max RC extraction (make checks,
+scripts/check_sram_slew.tcl, run R47), so release 1.1 misses the 0.15 ns.
+Release 1.2's ECO stage puts a buf_8 beside the last driver of each input
+over the limit (section 8.2). The tied inputs get no buffer. The floorplan puts
 each of their tie cells at its pin, but global placement spreads these
 cells, which have one load each, into the band (21.8 to 394.5 um from the
 pin in run R25), and the tie net then crosses the channel on met4. The ECO
@@ -598,7 +609,7 @@ pins of each macro and their buffers are listed below.
    Write side  wmask0 (tied)               4     none
    Read side   addr1[0]                    1     buf_4
    Logic band  addr0[7:1], csb0, web0      9     buf_4
-   Core edge   addr1[3:1]                  3     buf_8
+   Core edge   addr1[3:1]                  3     buf_4
    Core edge   csb1 (tied)                 1     none
    ==========  ==========================  ====  ======
 
@@ -834,7 +845,9 @@ free sites gave 44,152 route faults in R29; moved to bins under 45% of
 their area, 1,755 after eight passes in R32). It hangs the new flops on
 existing clock leaves (section 8.3),
 stitches them into the scan chains (section 8.4), repairs the new nets,
-routes the changed nets with the clock trunks held, and ends as release
+puts a buf_8 beside the last driver of each switching SRAM signal input
+over 0.15 ns at ss (section 5.6), routes the changed nets with the clock
+trunks held, and ends as release
 1.1's ECO stage does: antenna rounds, the SRAM master restored, fill, and
 both supply nets checked.
 
@@ -914,9 +927,11 @@ nets with new cells on them were over the slew or capacitance limit at ss
 once routed, up to 495 fF on a frame register that drives 7 released and 19
 new loads. The electrical stage (flow/eco12_elec.tcl) reads the fix stage's
 final database with its extraction at ss and ff, and splits each net over
-a limit that has a new cell on it by a new buf_8 beside its driver: a
-released driver gives the buffer its new loads and keeps its released ones,
-and a new driver gives the buffer all its loads. Only the new buffers move;
+a limit by a new buf_8 beside its driver: a released driver gives the
+buffer its new loads and its released loads more than 50 um away and keeps
+the rest, and a new driver gives the buffer all its loads. In R46 the
+released sdfrtp_1 driving detect[22] kept a released load 160 um away and
+read 131.8 fF against 115.4 fF. Only the new buffers move;
 their nets are routed again with the clock trunks held, and antenna rounds
 follow. The stage's session then ends with its routed database: in R40 to
 R45 its router kept one met3 spacing fault (a VSS via stack against a
