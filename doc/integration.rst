@@ -5,9 +5,11 @@ pma_rx Integration Notes
 These notes are the datasheet of pma_rx release 1.1 as a hard block. Every
 measured figure comes from the released database, the ECO stage's final
 database of run R26 (the ECO of commit 8cd0185 on the routed block of run
-R25, commit 9cab98a), unless its row names another run. The release is
-signed off: signoff's recorded run on it gave SIGNOFF PASS.
-Section 10 says what was run for these figures and what was not.
+R25, commit 9cab98a), unless its row names another run. Signoff's recorded
+run on it gave SIGNOFF PASS, but the project's SRAM slew check, added
+later, finds 27 SRAM signal inputs over 0.15 ns at ss (run R47), so the
+release is not signed off in full. Section 10 says what was run for these
+figures and what was not.
 
 1 Block
 =======
@@ -29,7 +31,8 @@ block belongs to the chip, and the block's supply pins are its met4 straps.
    SRAMs               8 x sky130_sram_1kbyte_1rw1r_32x256_8
    Standard cells      549,861 instances with fill and taps (final report of the ECO stage)
    Utilization         44.03% at the floorplan, 46% in the final report
-   Signed off          yes, SIGNOFF PASS with 29 checks passed (run R26, section 10)
+   Signed off          signoff: SIGNOFF PASS, 29 checks passed (run R26); project
+                       checks: SRAM slew check misses 27 inputs (run R47, section 10)
    ==================  ===============================================
 
 2 Ports
@@ -98,19 +101,19 @@ clk_sym arrives at the west edge and clk_ring at the north edge. The AFE
 and PCS interfaces are clocked from the same clk_sym root as the block, so
 their own clock insertion should match the block's. The table gives the
 insertion delay from the clock port to the register clock pins, measured
-on the released database by the project's clock-tree check with the ECO
-stage's extraction (6_final.spef; the SRAM clock pins are included for
-clk_sym).
+on the released database by the project's clock-tree check with the kit's
+max RC extraction at ss and min RC at ff (the SRAM clock pins are included
+for clk_sym).
 
-.. table:: Clock insertion delay and skew (run R26)
+.. table:: Clock insertion delay and skew (run R47, R26's database)
 
    ========  =========  =======  ==================  =========  =================
    Clock     Period     Corner   Insertion (ns)      Skew (ns)  Cap
    ========  =========  =======  ==================  =========  =================
-   clk_sym   13.333 ns  ss       2.587 to 3.168      0.581      3.5 ns, 0.6 ns
-   clk_sym   13.333 ns  ff       1.063 to 1.331      0.268      -
-   clk_ring  40.0 ns    ss       2.160 to 2.479      0.319      3.5 ns, 0.6 ns
-   clk_ring  40.0 ns    ff       0.811 to 0.954      0.143      -
+   clk_sym   13.333 ns  ss       2.656 to 3.240      0.584      3.5 ns, 0.6 ns
+   clk_sym   13.333 ns  ff       0.993 to 1.208      0.215      -
+   clk_ring  40.0 ns    ss       2.248 to 2.580      0.332      3.5 ns, 0.6 ns
+   clk_ring  40.0 ns    ff       0.802 to 0.933      0.131      -
    ========  =========  =======  ==================  =========  =================
 
 The port budgets count from the arrival at the register nearest the mean,
@@ -491,8 +494,16 @@ runs/r26_eco_round.rst). On it were run:
 * signoff run signoff/pma_rx.toml -D variant=eco --release (commit c927cb0,
   with R26's record in runs/signoff.csv as committed in a1ea6ce): SIGNOFF
   PASS, 30 checks passed, the record check among them
-* make checks: 0 misses in every check, from which come the clock figures
-  of section 3 and the scan figure of section 5
+* make checks (run R47, on the same database rebuilt bit for bit at commit
+  029d252, with the checks of commit ae10885): 0 misses in every check but
+  the SRAM slew check, from which come the clock figures of section 3 and
+  the scan figure of section 5. The SRAM slew check failed: 27 of the 400
+  switching SRAM signal inputs read 0.319 to 0.843 ns at ss on the max RC
+  extraction against the 0.15 ns to which the SRAM view can be trusted
+  (pma_rx Specification, section 5.6), so setup at those SRAM inputs rests
+  on a view used past its range. The miss stands in signoff/pending.
+  Before ae10885 the clock check read the flow's nominal extraction for
+  both corners (R26: clk_sym 0.581 ns of skew at ss)
 * make views NUM_CORES=2: every view written and read back (section 8);
   each timing model is written in a session with only its own corner's
   Liberty, so the fast model's clock-to-output is the fast corner's (1.236
@@ -504,16 +515,16 @@ runs/r26_eco_round.rst). On it were run:
   (run R27): the same ECO database bit for bit, SIGNOFF PASS with 30
   checks passed, and 0 misses in every project check
 
-Release 1.2 has no signed-off database yet (runs R29 to R46; R46's signoff
-run failed clocks and electrical), so every figure above is release 1.1's,
-and the views are release 1.1's. For release 1.2
-these were run: its patches applied and its model's tests; signoff run
-signoff/pma_rx_r12.toml --only lock,design,bench,coverage,mutants, which
-passed with the change's four bench runs; make crossing-hold-r11; and make
-eco12-netlist and eco12-check on release 1.1's final database (0 misses).
-Release 1.1's configuration gave SIGNOFF PASS (30 passed) again on run
-R28's database, which equals R26's, after its settings moved into
-signoff/pma_rx_common.toml.
+Release 1.2 has no final database of its present RTL, so every figure
+above is release 1.1's, and the views are release 1.1's. For release 1.2
+these were run at commit af880be: its patches applied and its model's
+tests; signoff run signoff/pma_rx_r12.toml --only
+lock,design,bench,coverage,mutants, which passed with the change's five
+bench runs; and make crossing-hold-r11. Release 1.1's configuration gave
+SIGNOFF PASS (30 passed) on run R28's database, which equals R26's, after
+its settings moved into signoff/pma_rx_common.toml, and its crossings check
+passed again on R47's database after the status snapshot's entry named its
+loaders (commit ae10885).
 
 Not run: a check of the views at a chip level (no chip top exists here),
 a timing check of the models against flat timing, a density check (signoff

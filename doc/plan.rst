@@ -586,12 +586,12 @@ about 80 um away. It was meant to be a buf_8, because a buf_4 there reached
 0.17 ns with placement parasitics, but the macros stand 0.15 um inside the
 core edge, so flow/sram_drivers.tcl did not see the edge as flush: these
 pins got a buf_4, which the legalizer moved round the corner. The repair
-at global route then split their nets with wire buffers beside that
-driver (buf_2 and buf_1 in a chain), which leaves a buf_1 to drive the
-80 to 90 um to the pin. On release 1.1's database 27 of the 400 switching
-inputs (addr1[3:1] of every macro, and addr0[2], [6] and [7] of one)
-read 0.17 to 0.80 ns at ss on the max RC extraction (make checks,
-scripts/check_sram_slew.tcl, run R47), so release 1.1 misses the 0.15 ns.
+at global route then hung a buf_2 and a buf_1 beside that driver, and the
+ECO stage's repair a clkbuf_1 after them, which drives the 90 um to the
+pin. On release 1.1's database 27 of the 400 switching inputs (addr1[3:1]
+of every macro, and addr0[2], [6] and [7] of one) read 0.32 to 0.84 ns at
+ss on the max RC extraction (make checks, scripts/check_sram_slew.tcl, run
+R47), so release 1.1 misses the 0.15 ns.
 Release 1.2's ECO stage puts a buf_8 beside the last driver of each input
 over the limit (section 8.2). The tied inputs get no buffer. The floorplan puts
 each of their tie cells at its pin, but global placement spreads these

@@ -58,4 +58,6 @@ that a stage's repair read before its route, not one after it.
    R44    b8343db    1.2 electrical, stopped  not read    not read    not read     n/a         n/a    not read      r45
    R45    1071bce    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r45
    R46    267f705    1.2 electrical, signoff  +0.217      0           +0.058       n/a         0      2,384,953     r46
+   R47    029d252    1.1 rebuilt, checks      +0.224      0           +0.070       0           0      2,373,985     r47
+   R48    2a160e9    1.2 ECO, stopped         not read    not read    not read     n/a         n/a    not read      r48
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

@@ -14,123 +14,46 @@ with 5% OCV.
 ![pma_rx release 1.1, final layout of run R26](runs/r26_final_layout.png)
 
 **Release 1.2** adds the link quality register QUALITY (mse, SQI and a
-valid bit over windows of 65,536 symbols) and holds both clock-domain
-crossings' transfer registers through a reset of the sending domain, a
-fault present in release 1.1. It is a functional ECO on release 1.1's
-signed-off database: the RTL, model and testbench changes are patches in
-eco/, which make applies to a copy under build/r12. Release 1.1's RTL,
-model and testbench are unchanged, and of its flow scripts only the ECO
-slew step changed, which now stops on a report line that it can't read;
-make still rebuilds release 1.1's ECO database bit for bit with it (run
-R28), and release 1.1's configuration, which now shares its settings with
-the change's in signoff/pma_rx_common.toml, gave SIGNOFF PASS (30 passed)
-on that database. The pma_rx Specification, section 8, and the pma_rx
-Interface, section 8, list what changed.
+valid bit over windows of 65,536 symbols), loads each clock-domain
+crossing's transfer register only while its own domain is out of reset,
+and keeps a coefficient access that is pending when rst_sym_n falls
+pending through the reset, carrying it out afterwards. Release 1.1 has
+both crossing faults (pma_rx Interface, section 8). Release 1.2 is a
+functional ECO on release 1.1's database: its RTL, model and testbench
+changes are patches in eco/, which make applies to a copy under build/r12,
+and its physical change runs in three stages on release 1.1's final
+database, the ECO stage (make eco12), the fix stage (make eco12-fix) and
+the electrical stage (make eco12-elec), whose database
+signoff/pma_rx_r12.toml and make checks read. The pma_rx Specification,
+section 8, gives the method.
 
-Release 1.2 is **not signed off**. Its patches, model, bench, coverage and
-mutants pass (signoff run signoff/pma_rx_r12.toml --only
-lock,design,bench,coverage,mutants, and CI), and the netlist change is
-derived and proved (make eco12-check: 314 of 314 new and changed inputs
-equal to the new netlist, 0 misses). Its physical change runs in three
-stages on release 1.1's final database:
+Release 1.2 is **not signed off**, and no final database of its present
+RTL exists. Its patches, model, bench, coverage and mutants pass (signoff
+run signoff/pma_rx_r12.toml --only lock,design,bench,coverage,mutants at
+commit af880be, and CI), with the coefficient crossing's test coef_reset
+(78 of 78 cases; 46 fail on the RTL before the mend, release 1.1's
+included). The netlist change of the present RTL is 147 new and 36 changed
+registers with 1,508 copied cone cells. Its ECO stage (run R48, commit
+2a160e9) placed, clocked and stitched the new cells, buffered the 27 SRAM
+inputs over 0.15 ns, and was routing when this session ended
+(runs/r48_eco12_sram_buffers.rst). The fix and electrical stages have not
+run on the present change. The last complete release 1.2 database, R46
+(the RTL before the coefficient mend), failed signoff on clocks and
+electrical (runs/r46_eco12_elec_final.rst). The electrical stage now gives
+far released loads to its split buffer (commit d3396e0), and the clock
+leaf that the fix stage routes long is still open (Open items).
 
-* the ECO stage (make eco12, run R33 at commit 881e3e3): the new cells
-  placed, clocked, stitched and routed with no start cell moved, all 336
-  clock trunks held, 18 router faults left (runs/r33_eco12_routed.rst);
-* the fix stage (make eco12-fix): the router faults, the new nets' repair,
-  resets at reset leaves, and the new flops of late status load leaves
-  moved to the nearest leaf of their gate. Run R37 (commit 3bb1768,
-  runs/r37_eco12_fix_near_leaf.rst) ended with 0 faults and 0 antenna nets
-  and met the clk_ring skew cap that R33 to R36 missed (0.374 ns against
-  0.6; R36 0.800). Its signoff run with --record gave SIGNOFF FAIL with 29
-  checks passed and electrical failed: 27 nets with new cells on them over
-  the slew or capacitance limit at ss (up to 7.8 ns and 495 fF). make checks
-  read 2 padding misses on it (two flops beside R33's faults lost the chip
-  rule's padding in the stage and got a diode against them), and 0 in every
-  other check;
-* the electrical stage (make eco12-elec, flow/eco12_elec.tcl and, since
-  commit 7c6ddfc, flow/eco12_elec_final.tcl), new in commit 2fc472a: each
-  net over a limit on the fix stage's routed extraction that has a new
-  cell on it is split by a buf_8 beside its driver. Its database is
-  release 1.2's final database, which
-  signoff/pma_rx_r12.toml and make checks FINAL_VARIANT=eco12elec read.
-
-R38 (commit 291af94, runs/r38_eco12_fix_padding.rst) ran the fix stage
-again with the padding given back: 0 router faults, 0 antenna nets,
-check_padding and check_floorplan 0 misses, clk_ring skew 0.588 ns (12 ps
-inside the cap: a status load leaf routed later than in R37). A trial of
-the electrical stage on R37's database (R39, outside make,
-runs/r39_eco12_elec_trial.rst) left 5 of 27 nets over a limit, 4 of them
-from diodes left on the driver's side, which commit 8e9beab moves with
-their loads. R40, the electrical stage on R38's database at commit
-f47b029 (runs/r40_eco12_elec_fault.rst), split 61 of 80 nets over its
-limits, left 0 antenna nets and all trunks held, and stopped on one met3
-spacing fault between VSS and a split released net that the router's
-passes kept. R41 (commit d76c3b0, runs/r41_eco12_elec_tries.rst)
-repeated R40 pass for pass and kept the fault through two new global
-routes of the net: it lies at the corner of a VSS via stack's met3 pad,
-beside the pin of a new nand4 that the net enters. Moving the new cells
-beside the fault cleared it in a trial on R41's routed database (R42,
-runs/r42_eco12_elec_fault_trial.rst: 0 faults, 0 antenna nets). R43, the
-stage with one shift per cell (commit 975cc3e,
-runs/r43_eco12_elec_move.rst), kept the fault at the same place after its
-first try, most likely because the legalizer put the cells back on their
-own sites (its database was not read to confirm it). R44 stopped with the
-last session. R45 (commit 1071bce, runs/r45_eco12_elec_session_fault.rst)
-moved both cells 14 and 7 um away and kept the fault at the same box,
-while a route of its routed database in a new session read 0 faults: the
-fault was one of the stage's router session, not of the layout. Since
-commit 7c6ddfc the stage ends its first session with the routed database,
-and a second session routes it again in full and judges that route
-(commit 267f705 makes them two make targets). R46, that stage
-(runs/r46_eco12_elec_final.rst), ended with 0 router faults and 0 antenna
-nets; make checks FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12 read 0 misses
-in every check on its database (clk_ring skew 0.592 ns at ss against the
-0.6 ns cap), and its signoff run with --record ended in SIGNOFF FAIL with
-28 checks passed (drc, lvs, routing, antenna, frozen, goals and slack
-among them: setup +0.217 ns, hold +0.063 ns, 171.52 mW).
-Two checks failed: electrical (28 pins over the slew limit at ss by
-signoff's count, worst 1.701 ns, and one pin at 131.8 fF; the worst of
-both is u_register_ring/detect[22], a net that the stage split: its
-released sdfrtp_1 driver kept its released loads, one of them
-config_transfer[50] with a diode about 160 um away, and the buffer took
-the new loads) and clocks (clock-pin slew
-at typical 319 ps against 150 ps on 21 pins of one status load leaf, whose
-wire the fix stage's route in R38 took from R37's 260 um to 1,088 um).
-The release build of release 1.2 (make signoff NUM_CORES=8 in a clean
-clone with an empty build folder under /var/cache, started at d76c3b0 in
-the last session) built release 1.1, its ECO stage and, in this session,
-release 1.2's ECO stage; its make was restarted at 7c6ddfc at the start
-of the fix stage and fast-forwarded to 267f705, and it was in the fix or
-electrical stage when this session ended. It has no record yet, and its
-fix stage will have to run again once the clock leaf is mended. The
-figures above come from runs R33 and R37 to R46, each with its record in
-runs/ (R34 to R36 are the fix stage's earlier attempts). No signoff run
-on a release 1.2 database has passed. The hand-off views were built from
-R46's database and read back (make views FINAL_VARIANT=eco12elec), but
-they are not release views; doc/integration.rst keeps release 1.1's.
-Release 1.1 stays the signed-off release.
-
-Release 1.1 is the ECO stage's final database of run R26, and it is
-**signed off**: the recorded signoff run on it (signoff run
-signoff/pma_rx.toml -D variant=eco --record, commit c927cb0) ended in
-SIGNOFF PASS with 29 checks passed, and signoff/pending is empty. R26 ran
-the ECO stage of commit 8cd0185 on the routed block of R25, which
-`make signoff` built from an empty build folder at commit 9cab98a. Every
-project check (`make checks`) reads 0 misses on it. The hand-off views were
-built from it and read back, and its datasheet is doc/integration.rst.
-The release run, signoff run signoff/pma_rx.toml -D variant=eco --release
-on the same database, also gave SIGNOFF PASS, with 30 checks passed (its
-record check compared 17 figures with runs/signoff.csv). The release
-build, `make signoff` from an empty build folder at commit 50c4de9 (run
-R27, runs/r27_release_build.rst), rebuilt R26's ECO database bit for bit
-(6_final.odb, .def and .v have the same sha1; the GDS differs only in its
-time stamps), its own signoff run gave SIGNOFF PASS with 30 checks passed,
-and its checks read 0 misses.
-
-Release 1.0, the ECO database of R25, was not signed off (antenna on two
-tie nets, one slew pin); R26 fixed both in the ECO stage
-(runs/r26_eco_round.rst). The RTL is frozen at commit 9a8035f.
+Release 1.1 is the ECO stage's final database of run R26. Its recorded
+signoff run (signoff run signoff/pma_rx.toml -D variant=eco --record,
+commit c927cb0) and its release run (--release) gave SIGNOFF PASS, and
+`make signoff` from an empty build folder rebuilt it bit for bit (run R27),
+as `make eco` did again in run R47 at commit 029d252. It is **not signed
+off in full**: the project's SRAM slew check, added in commit ae10885,
+finds 27 of its 400 switching SRAM signal inputs over 0.15 ns at ss on the
+max RC extraction, worst 0.843 ns (run R47, runs/r47_release11_rebuild_checks.rst,
+listed in signoff/pending). Every other project check reads 0 misses on it.
+Release 1.1 is frozen, so the mend is release 1.2's. Its RTL is frozen at
+commit 9a8035f, and its datasheet is doc/integration.rst.
 
 ## Targets
 
@@ -149,7 +72,8 @@ run signoff/pma_rx_r12.toml, bench).
 | Size | about 38,000 cells, ceiling 76,000 | 87,902 mapped cells at freeze (Yosys's count, SRAMs aside), TAIL_TAPS = 48 | R11 | 9a8035f |
 | Starting utilization | 44% | 44.03% (46% final) | R25, R26 | 9cab98a |
 | Outline | 1.6:1, die at most 5,326,000 um2 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze | R11 | 7be79ac |
-| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | clk_sym 2.587 to 3.168 ns, skew 0.581 ns at ss; 1.063 to 1.331 ns, 0.268 ns at ff; clk_ring 2.160 to 2.479 ns (extracted, project check) | R26 | 8cd0185 |
+| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | clk_sym 2.656 to 3.240 ns, skew 0.584 ns at ss (max RC); 0.993 to 1.208 ns, 0.215 ns at ff (min RC); clk_ring 2.248 to 2.580 ns, 0.332 ns at ss (project check on R26's database) | R47 | 029d252 |
+| SRAM signal input slew | 0.15 ns at ss (pma_rx Specification, section 5.6) | 27 of 400 switching inputs over, 0.319 to 0.843 ns (max RC extraction, project check); missed, in signoff/pending | R47 | 029d252 |
 | Clock slew | 150 ps at tt | 105.27 ps at worst over 9,722 register clock pins (signoff clocks, 13 of 13) | R26 | 8cd0185 |
 | Static IR drop | 3% per rail | 0.896% on VDD, 0.896% on VSS, 5 mW per SRAM (signoff ir) | R26 | 8cd0185 |
 | Antenna | no net over the rule | 0 nets (signoff antenna) | R26 | 8cd0185 |
@@ -176,7 +100,7 @@ is the arithmetic of the tail, FFE and table updates at one symbol per cycle
 | tests/cases/ | vectors written by the model, the inputs of the bad cases of the project's checks, and the generators of the bad layouts (written into build/) |
 | constraints/ | SDC by mode (func, shift) and the flow's |
 | flow/ | OpenROAD-flow-scripts settings, hooks, floorplan and chip-rule scripts |
-| scripts/ | the project's checks (floorplan, reserved tracks, clock trunks, padding, clock tree, scan shift, four-state reset), placed timing by unit, power sources, layout picture |
+| scripts/ | the project's checks (floorplan, reserved tracks, clock trunks, padding, clock tree, SRAM input slew, scan shift, four-state reset) and the corner extraction they read, placed timing by unit, power sources, layout picture, the reference model's start-up sweeps |
 | signoff/ | signoff configurations (release 1.1 and the release 1.2 change), shared settings and the specification's limits |
 | eco/ | release 1.2's RTL, model and testbench patches and the patched copy's design file |
 | doc/ | specification, interface, design review |
@@ -216,9 +140,8 @@ It runs four legs side by side and prints `N passed, N failed`:
   must see the change's crossing test fail on release 1.1's RTL
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
-267f705 in 1,320 s (beside two flow runs of 8 threads each), at 4ef4d47
-in 1,183 s, at eb3540a in 1,386 s and at f47b029 in 1,031 s. The commits
-after 267f705 change only documents and run records.
+ae10885 in 1,582 s (beside an 8-thread flow run), and at 267f705 in
+1,320 s. @@CI@@
 
 ## Build
 
@@ -239,165 +162,136 @@ make floorplan-check-bad   # the floorplan check on its bad cases
 make crossing-hold-r11     # the release 1.2 crossing test on release 1.1's RTL, which must fail
 make views                 # hand-off views of the final layout, each read back
 TIMING_ODB=... openroad -exit scripts/place_timing.tcl
+python3 scripts/startup_ranges.py   # the reference model's start-up ranges (pma_rx Interface, section 5.3), after make eco-src
 ```
 
 build/ is a work folder that the flow fills and that is never committed.
 
 ## Closed in the latest pass
 
-* The report readers of release 1.2's fix and electrical stages (the fix
-  stage's fault reader and violator reader, the electrical stage's
-  violator reader) are each shown stopping on a line that they do not
-  read: make eco12-readers-bad, in ci-flow, takes each reader from its
-  stage's script as committed and runs it on tests/cases/eco12_readers_bad
-  (a fault with its layer written in another form, a violator's pin name
-  wrapped onto its own line). With the good fault report put in place of
-  the bad one, the check reads its misses and exits 1 (commits 700c58b and
-  975cc3e; CI passed with it at 4ef4d47).
-* The ECO slew step stops on a timing report line that names a violation
-  in a form that it does not read, where it passed over such a line
-  (make eco-slew-bad shows the stop; run R28 rebuilt release 1.1 with it).
-* The new flops' scan enable joins the scan-enable net of the nearest
-  released scan flop, a leaf of its tree, in place of its root (R33: 145
-  flops on 33 leaf nets).
-* A new module instance u_link_quality in the edited database, so that a
-  SPEF read back finds the change's nets.
-* The clk_ring skew cap on the change's database: the fix stage moves the
-  new flops of a late status load leaf to the nearest leaf of their gate,
-  beside a released sink, and adds no clock cell (R37: 0.374 ns against the
-  0.6 ns cap; R38, with the same moves, 0.588 ns; R33 0.716, R36 0.800).
-* [frozen] names each exception, written by make r12-frozen
-  (flow/r12_frozen.py) from the build's lists: the 516 swept cells, the
-  145 new flops and 2 new lockup latches. signoff's frozen passed 7 of 7
-  with it on R37's database (0 changes).
-* Release 1.2's function: QUALITY and the crossing hold are specified
-  (pma_rx Specification, sections 3.8, 3.9 and 8; pma_rx Interface, sections
-  5.4, 5.6, 6 and 8), reviewed (design review, section 8, E-1 to E-6),
-  modelled bit for bit, written as RTL patches and tested. The change's
-  crossing test fails on release 1.1's RTL through the status crossing
-  (make crossing-hold-r11: 25 of 72 symbol resets load another word).
-
-* The electrical stage ends with 0 router faults: its first session's
-  router kept a fault that the stored database does not hold (R40 to R45),
-  and a second session now routes the stored database again and judges
-  that route (commits 7c6ddfc and 267f705). R46: 0 faults, 0 antenna
-  nets, and signoff's drc and routing passed on its database.
+* A coefficient access pending when rst_sym_n falls stays pending and is
+  carried out after the reset (release 1.2's RTL patch, commit af880be):
+  the symbol reset, brought into clk_ring by a reset synchronizer of its
+  own, also clears the ring side's done synchronizer. The release 1.2
+  bench's coef_reset test (a write and a read of a tail tap, an FFE tap
+  and a table word, with rst_sym_n at every quarter clk_ring cycle from 1
+  to 4 cycles after the upd edge) failed 46 of 78 cases before the mend,
+  on release 1.1's RTL too, and passes 78 of 78 with it. The
+  configuration and status crossings were read for the same fault: they
+  carry their words continuously, so an acknowledge that a symbol reset
+  clears there only delays the next word.
+* The project's SRAM slew check (scripts/check_sram_slew.tcl, in make
+  checks, shown failing on its bad case in make checks-bad) judges every
+  SRAM signal input at ss on the max RC extraction against 0.15 ns; the
+  ECO slew step lists the SRAM pins that it leaves; the timing.macro_pin
+  reason and the SDC comments say what holds the 0.15 ns. Release 1.2's
+  ECO stage buffers each input over it (R48: 27).
+* The clock-tree check judges its caps on the kit's max RC extraction at
+  ss and min RC at ff (scripts/extract_corners.tcl), not on the flow's
+  nominal extraction. Release 1.1 meets both caps on it (R47).
+* The status snapshot's crossing entry names the status registers as its
+  loaders, qualified by the synchronized request (signoff crossings passed
+  on R47's database).
+* The documents' false and missing statements listed in commit aaf8834
+  (release 1.1's sign-off row and symbol reset minimum, sym_ready apart
+  from the snapshot, one receive latency, the coefficient access timing
+  and REFUSED, read_valid during an access, the orphaned access, the
+  survivor reset, rst_sym_n in both clocks, clk_ring stopping, start-up
+  echo and rate offset from the reference model).
 
 Release 1.1's closures (antenna and slew, run R26; clock slew, SRAM
 abstract, supply cut, trunks, reserved tracks and drc, run R25) stand.
 
 ## Open items
 
-signoff/pending is empty: R46's misses below are the first on a complete
-release 1.2 database, and no miss has had three attempts.
+signoff/pending holds release 1.1's SRAM slew miss (check_sram_slew).
 
 Release 1.2:
 
-* R46's signoff run (runs/r46_eco12_elec_final.rst, commit 267f705)
-  failed two checks. clocks: 319 ps of clock-pin slew at typical against
-  150 ps on 21 pins of leaf clknet_3_7 of the status load clock, whose
-  wire the fix stage's route took to 1,088 um in R38 (R37: 260 um); the
-  fix stage routes moved clock leaves in one pass with the signal nets.
-  electrical: 1.701 ns of slew and 131.8 fF on detect[22], whose released
-  sdfrtp_1 keeps a released load about 160 um away after its split.
-  Both need a change of the fix or electrical stage and a run of each.
-
-* The change's four bench runs (crossing_hold, quality, quality_limits,
-  quality_reset) run as a second bench of the same top, since the main
-  bench holds its limit of 12 runs. signoff runs them in coverage and
-  mutants, where each must pass with no mutant on, but not in bench or
-  gatesim, and not at a release.
+* No final database of the present RTL. The ECO stage (R48) stopped with
+  the session while routing; the fix and electrical stages, signoff with
+  --record, make checks and the views are to run on it. A release build
+  from an empty folder takes about 4.5 hours for release 1.1 and about 6
+  more for release 1.2's three stages at 8 threads, longer than one
+  session, so it needs the build folder kept between sessions.
+* signoff/pma_rx_r12_frozen.toml still lists R46's change (145 new flops);
+  make r12-frozen writes it from the ECO stage's lists of the present
+  change (147 new flops) once that stage has ended.
+* The fix stage routes the leaf nets of moved flops in one pass with the
+  signal nets; in R38 the status load leaf clknet_3_7 was routed on 1,088
+  um of wire against 260 um in R37, and R46's signoff failed clocks on it
+  (319 ps of clock-pin slew at typical on 21 pins, cap 150 ps). The cause
+  of the detour (global or detailed route) was not read, and no change is
+  made yet.
+* The electrical stage's change for far released loads (commit d3396e0)
+  has not run. It keeps the split buffer beside the driver, so a far load
+  is reached over a long wire from a buf_8, and no buffer is placed along
+  a wire.
+* The new reset crossing of the coefficient mend (rst_sym_n to
+  u_sym_ring_reset) is listed in signoff/pma_rx_r12.toml, but signoff's
+  crossings check has not run on a release 1.2 netlist of the present RTL.
+  A symbol reset that asserts within a flop's setup window of the clk_ring
+  edge at which an access completes resolves either way, as any
+  asynchronously asserted reset does; both outcomes are allowed by the
+  pma_rx Interface, and the bench's resets are placed 1 ns off the clk_ring
+  edges so that the simulator's event order does not decide them.
+* The change's five bench runs (crossing_hold, quality, quality_limits,
+  quality_reset, coef_reset) run as a second bench of the same top, since
+  the main bench holds its limit of 12 runs. signoff runs them in coverage
+  and mutants, where each must pass with no mutant on, but not in bench or
+  gatesim, and not at a release. Together they take about 34 s of the
+  40 s that signoff allows.
 * The configuration half of crossing_hold does not fail on release 1.1's
-  RTL at the specified clocks: clk_ring is exactly three clk_sym periods,
-  so the symbol side adopts a word before the next clk_ring edge could
-  reload it. It failed on release 1.1 with clk_ring at 36 ns, outside the
-  specification, and no run uses that. The status half fails on release
-  1.1 (make crossing-hold-r11: 25 of 72 symbol resets load another word).
+  RTL at the specified clocks (clk_ring is exactly three clk_sym periods);
+  the status half does (make crossing-hold-r11: 25 of 72 symbol resets
+  load another word).
+* The start-up ranges of the pma_rx Interface, section 5.3, rest on the
+  reference model and its channel model alone: no RTL run, one noise level
+  and echo delay, 25 ppm steps (-75 ppm not run). No register sequence was
+  found that acquires an echo above 0.32 A rms from reset; a silent far end
+  with table_adapt and tail_adapt alone did not.
+* The longer minimum of rst_sym_n (design review, E-6) rests on the
+  handshake timing; a zero-delay simulation loads whole words and can't
+  show the fault.
 * The rule that the level count never wraps is not reached by a bench
   window with every tentative level nonzero; the model's tests and a
   scratch test of the unit reach it.
-* The longer minimum of rst_sym_n (E-6) rests on the handshake timing; a
-  zero-delay simulation loads whole words and can't show the fault.
-* The netlist change copies the whole read multiplexer of the ring (625 of
-  the 1,501 cone cells), since every frame register's function changes
-  with the new address.
+* The netlist change copies the whole read multiplexer of the ring, since
+  every frame register's function changes with the new address.
 * The ECO stage's repair runs before the route with no wire on the new
-  nets, so it missed their loads (R33: 0.23 pF on a nand2_2, -0.741 ns at
-  ss). The fix stage (flow/eco12_fix.tcl) repairs on the routed extraction;
-  the stage itself still repairs blind.
+  nets; the fix stage repairs on the routed extraction, and the ECO stage
+  itself still joins the new flops' resets at the root, which the fix
+  stage moves to reset leaves.
 * The stage gives the swept diodes' numbers to the highest-numbered
-  released diodes, so that repair_antennas does not reuse a name and crash,
-  and repair_antennas then names new diodes after the renamed ones: 16
-  released diode names stand elsewhere in R33's database. signoff's frozen
-  check counted none of them as moved (cells_moved 0 in the R33 probe).
-* Electrical on release 1.2's database: R37's signoff failed electrical on
-  27 nets with new cells on them (runs/r37_eco12_fix_near_leaf.rst). The
-  electrical stage (make eco12-elec) splits them on the routed database.
-  In R40 to R45 its session's router kept one met3 fault that the stored
-  database does not hold (runs/r45_eco12_elec_session_fault.rst): the
-  same box after both new cells beside it had moved away, and 0 faults in
-  a route of that database in a new session. Where the session's shape
-  comes from was not found. Since commit 7c6ddfc the stage routes its
-  database again in a second session and judges that route's faults; the
-  fault tries (new cells moved, commits 975cc3e and 4ef4d47) stay there
-  for a fault of that route, although the only fault that they were tried
-  on was not one of the layout; they have not run on a fault of a second
-  session, and are to go if none comes. The second session is a way round
-  a state of the router's session whose cause was not found, not a fix of
-  that cause.
-* The electrical stage places each split buffer beside the driver, which
-  serves a driver over its capacitance limit but not a long wire to a
-  single far load (R39: 1.67 ns at the end of a buf_8's wire); no buffer is
-  placed along a wire, and a released driver keeps all its released
-  loads: R46's signoff failed electrical on detect[22], whose sdfrtp_1
-  kept a released load about 160 um away (1.701 ns at config_transfer[50]'s
-  D, 131.8 fF at the driver). The stage also leaves a net over a limit
-  with a released driver and no new load as it is.
-* The fix stage's leaf moves do not hold the leaves' routes: the same
-  moves gave clk_ring 0.374 ns of skew in R37 and 0.588 ns in R38, where
-  leaf clknet_3_7 of the status load clock routed to 2.775 ns on 1,088 um
-  of wire (R37: 260 um). R46 keeps that wire, and its signoff failed clocks
-  on it (319 ps of clock-pin slew at typical on 21 pins, cap 150 ps).
-* The new flops' reset and the port move are made in the fix stage, after
-  the ECO stage's route; the ECO stage itself still joins resets at the
-  root.
-* Repeated code (duplicates --change against this session's start,
-  read through): flow/eco12.tcl repeats about 50 lines of flow/eco.tcl
-  (the nets routed again, the antenna rounds), since release 1.1's stage
-  is kept as it is; flow/eco12_antenna.tcl holds the antenna rounds that
-  flow/eco12.tcl still has inline (eco12.tcl was left as R33 ran it, and
-  should source the new file when it next changes); flow/eco12_fix.tcl
-  repeats the end of flow/eco12.tcl (stubs, fill, supply check, summary)
-  and, in fix_buffer_source, eco12_scan::buffer_source. This session's
-  change (duplicates --change --base 033af62, read through) adds three
-  pairs: flow/eco12_elec.tcl:55-85 repeats the report reader and net split
-  of flow/eco12_fix.tcl:390-420 (and 8 shorter runs of them), and
-  flow/eco12_elec.tcl:283-306 the stubs, fill, supply check and summary of
-  flow/eco12.tcl:450-478 and flow/eco.tcl:259-281. The fix stage was left
-  as R38 ran it, so that R38's database stays the product of the
-  committed script; the shared pieces should move to one file when the fix
-  stage next changes. flow/eco12_faults.tcl (eco12_faults::read) repeats
-  the fix stage's read_faults in the same way, and should replace it then.
-  Commit 7c6ddfc moved the electrical stage's stubs, fill, supply check
-  and summary into flow/eco12_elec_final.tcl, where duplicates --change
-  --base 1071bce lists them against flow/eco12.tcl:450-478,
-  flow/eco12_fix.tcl:662-685 and flow/eco.tcl:259-281, and its opening
-  (load, dont-use list, sourced files) against flow/eco12_elec.tcl:26-32;
-  the opening is to move to a file of its own when the first session's
-  script next changes, and the tail when the frozen stages do.
-* A fix at the wrong depth, left in place: the fix stage's split of shared
-  nets and its repair read placement wire estimates, which put routed
-  loads at a third of what R37's extraction read, so they reached 2 of the
-  27 nets. The electrical stage, on the routed extraction, does that job;
-  the fix stage's split (eco12_fix_split_*) is redundant with it and
-  should go when the fix stage next runs, which also removes the first
-  of those pairs.
+  released diodes, so that repair_antennas does not reuse a name and crash
+  (8 in R48); signoff's frozen check counted none of them as moved on R33.
+* The electrical stage's router session kept a met3 fault that a new
+  session's route of its database did not (R40 to R45); the stage's second
+  session routes the database again and judges that route. This is a way
+  round the first session's state, whose cause was not found, and the
+  fault tries of the second session have not run on a fault.
+* The fix stage's split of shared nets and its repair read placement wire
+  estimates and are redundant with the electrical stage, which works on
+  the routed extraction; they should go when the fix stage next changes.
+* Repeated code, kept so that the databases of earlier runs stay the
+  product of the committed scripts: flow/eco12.tcl repeats about 50 lines
+  of flow/eco.tcl (nets routed again, antenna rounds) and keeps the
+  antenna rounds inline that flow/eco12_antenna.tcl holds; the end of
+  flow/eco12.tcl (stubs, fill, supply check, summary) stands again in
+  flow/eco12_fix.tcl and flow/eco12_elec_final.tcl; flow/eco12_elec.tcl
+  repeats the fix stage's report reader and net split, and the fix stage's
+  read_faults repeats eco12_faults::read; the opening of
+  flow/eco12_elec_final.tcl repeats that of flow/eco12_elec.tcl.
 
 Release 1.1, and release 1.2 with it:
 
+* 27 SRAM signal inputs over 0.15 ns at ss (R47, signoff/pending): the
+  core-edge drivers were placed as if the edge were not flush with the
+  core (the macros stand 0.15 um inside it), and repair then hung weak
+  wire buffers behind them. Release 1.1 is frozen; release 1.2 buffers
+  them in its ECO stage.
 * Tie cells are moved in the ECO stage, not in placement, where global
-  placement spreads them (flow/sram_drivers.tcl skips tied pins). Moving
-  them there changes the placement and needs a full pass.
+  placement spreads them (flow/sram_drivers.tcl skips tied pins).
 * The route step's antenna rounds and the ECO's run on the SRAM routing
   copy; a net that only the kit's abstract shows is logged by the ECO, not
   repaired.
@@ -410,6 +304,8 @@ Release 1.1, and release 1.2 with it:
 
 The project's own checks (`make checks`) stand beside signoff: the floorplan
 check, the reserved-track, clock-trunk and padding checks of the final
-layout, the clock-tree measure of insertion delay and skew, the scan shift
-simulation and the four-state reset simulation. Each is shown failing on its
-bad case in tests/cases. On R26's database every one reads 0 misses.
+layout, the clock-tree measure of insertion delay and skew and the SRAM
+input slew, both on the corner extractions, the scan shift simulation and
+the four-state reset simulation. Each is shown failing on its bad case in
+tests/cases. On R26's database (rebuilt in R47) every one reads 0 misses
+but the SRAM slew check (27).
