@@ -140,8 +140,8 @@ It runs four legs side by side and prints `N passed, N failed`:
   must see the change's crossing test fail on release 1.1's RTL
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
-ae10885 in 1,582 s (beside an 8-thread flow run), and at 267f705 in
-1,320 s. @@CI@@
+90147fb in 1,790 s and at ae10885 in 1,582 s, each beside an 8-thread flow
+run. The commit after 90147fb changes only this README.
 
 ## Build
 
@@ -281,7 +281,13 @@ Release 1.2:
   flow/eco12_fix.tcl and flow/eco12_elec_final.tcl; flow/eco12_elec.tcl
   repeats the fix stage's report reader and net split, and the fix stage's
   read_faults repeats eco12_faults::read; the opening of
-  flow/eco12_elec_final.tcl repeats that of flow/eco12_elec.tcl.
+  flow/eco12_elec_final.tcl repeats that of flow/eco12_elec.tcl. This
+  session's change (duplicates --change --base 029d252) adds two kinds:
+  scripts/check_sram_slew.tcl opens with the settings reader and design
+  load of scripts/check_clock_tree.tcl and check_clock_trunks.tcl, as
+  every check script does, and flow/eco12_sram_slew.tcl's driver lookup
+  repeats nine lines of flow/eco_slew.tcl, which release 1.1's stage keeps
+  as it is. A file of shared check procedures would serve all of them.
 
 Release 1.1, and release 1.2 with it:
 
