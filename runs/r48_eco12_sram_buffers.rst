@@ -6,8 +6,8 @@ R48 is `make eco12 NUM_CORES=8` at commit 2a160e9, started at 05:21 UTC on
 R47's release 1.1 database. It is the first ECO stage of release 1.2's
 present RTL (the coefficient crossing's mend, commit af880be) and the
 first with the SRAM input step (flow/eco12_sram_slew.tcl, commit 02a3e49).
-It had reached its detailed route when this session ended, and the stage
-stopped with it. No database of its route was read.
+It was in its detailed route when this session landed, and the stage
+stops with the session. No database of its route was read.
 
 Netlist change
 ==============
@@ -43,6 +43,11 @@ From 6_0_eco12.log::
    eco12_sram_slew: 27 of 440 SRAM signal inputs over 0.15 ns buffered
    eco12: repair resized 0 and removed 0 start cells
    eco12: 2112 nets with new pins, 0 more nets of edited cells, 0 without a wire, 0 with router faults and 2 split on a pin at a gcell line are routed again
+
+Its detailed route, up to the last line read at 06:41, counted
+these violations after its passes::
+
+   9069 4175 3841 1558 680 377 343 246 101 101 46 14 14 3 3 3
 
 The stage's slow-corner view of the 27 inputs equals the project check's
 on R47 (0.833 ns at g_table[4] addr1[1] in both). Release 1.1's own ECO
