@@ -141,7 +141,7 @@ It runs four legs side by side and prints `N passed, N failed`:
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
 90147fb in 1,790 s and at ae10885 in 1,582 s, each beside an 8-thread flow
-run. The commit after 90147fb changes only this README.
+run. The commits after 90147fb change only this README and a run record.
 
 ## Build
 
