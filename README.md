@@ -141,7 +141,8 @@ It runs four legs side by side and prints `N passed, N failed`:
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
 90147fb in 1,790 s and at ae10885 in 1,582 s, each beside an 8-thread flow
-run. The commits after 90147fb change only this README and a run record.
+run, so over the 20-minute aim; no run on an idle machine was made this
+session. The commits after 90147fb change only this README and a run record.
 
 ## Build
 
@@ -288,6 +289,13 @@ Release 1.2:
   every check script does, and flow/eco12_sram_slew.tcl's driver lookup
   repeats nine lines of flow/eco_slew.tcl, which release 1.1's stage keeps
   as it is. A file of shared check procedures would serve all of them.
+  scripts/startup_ranges.py's channel with a rate offset repeats the echo
+  half of model/channel.py's analog(), since release 1.1's model is frozen
+  and has no echo method of its own to call.
+* The SRAM slew miss is mended in release 1.2's ECO stage, downstream of
+  its cause: flow/sram_drivers.tcl takes a macro edge 0.15 um inside the
+  core for an edge with rows beyond it. That script is release 1.1's and
+  frozen; a new full run would need the fix there.
 
 Release 1.1, and release 1.2 with it:
 
