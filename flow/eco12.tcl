@@ -2,6 +2,11 @@
 # eco12.tcl    Release 1.2 change placed, clocked, stitched and routed
 # ============================================================================
 
+# The stage's first session: it writes the repaired database, with the nets
+# to route again stripped of their wires, and its detailed route.
+# flow/eco12_final.tcl, in a session of its own, runs the antenna rounds,
+# the stubs and the fill on the routed database.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_change.odb 6_0_change.sdc
 
@@ -20,6 +25,8 @@ source $::env(PMA_RX_ROOT)/flow/eco12_sram_slew.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_place.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_clock_leaves.tcl
 source $::env(PMA_RX_ROOT)/flow/eco12_scan.tcl
+source $::env(PMA_RX_ROOT)/flow/eco12_antenna.tcl
+source $::env(PMA_RX_ROOT)/flow/eco12_start.tcl
 
 clock_trunk::load $::env(RESULTS_DIR)/5_2_trunks.wires
 clock_trunk::restore $block
@@ -48,48 +55,6 @@ proc rewired_nets {block released} {
     }
   }
   return $nets
-}
-
-# Nets whose wire the last detailed route split at a gcell line, with the
-# truncated end inside one of their own pins, leaving out those named. The
-# next route finds such a pin in a worker that holds none of its access
-# points and stops (DRT-1231), so their wires are destroyed ahead of it.
-proc split_nets {block skip} {
-  set grid  [$block getGCellGrid]
-  set lines [dict create]
-  foreach x [$grid getGridX] {
-    dict set lines x$x 1
-  }
-  foreach y [$grid getGridY] {
-    dict set lines y$y 1
-  }
-  set found [dict create]
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $skip [$net getName]]} {
-      continue
-    }
-    $decoder begin $wire
-    set ends {}
-    for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
-      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint_ext] x y extension
-        if {$extension == 0 && ([dict exists $lines x$x] || [dict exists $lines y$y])} {
-          lappend ends $x $y
-        }
-      }
-    }
-    foreach {x y} $ends {
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          dict set found [$net getName] 1
-        }
-      }
-    }
-  }
-  return [dict keys $found]
 }
 
 # ----------------------------------------------------------------------------
@@ -138,33 +103,9 @@ report_tns
 
 remove_fillers
 
-# repair_antennas numbers its diodes ANTENNA_<n> on from the count of such
-# cells and crashes where the number is taken (signal 11 in setDiodeLoc).
-# The change swept some of release 1.1's diodes, so the highest-numbered
-# take the numbers left free. This is done before the session's first
-# route, because the detailed router loses a cell renamed later, and
-# before the start cells are recorded, so that a renamed diode counts as a
-# start cell that did not move (the comparison with the release names it).
-set numbers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
-    lappend numbers $number
-  }
-}
-set numbers [lsort -integer $numbers]
-set free {}
-set index 0
-for {set number 1} {$number <= [llength $numbers]} {incr number} {
-  if {[lindex $numbers $index] == $number} {
-    incr index
-  } else {
-    lappend free $number
-  }
-}
-foreach number $free high [lrange [lreverse $numbers] 0 [expr {[llength $free] - 1}]] {
-  [$block findInst ANTENNA_$high] rename ANTENNA_$number
-  puts "eco12: diode ANTENNA_$high renamed ANTENNA_$number"
-}
+# Before the session's first route, and before the start cells are
+# recorded (flow/eco12_start.tcl says why)
+eco12_start::renumber_diodes $block
 
 set start [eco12_place::record $block]
 set new {}
@@ -373,130 +314,3 @@ clock_trunk::restore $block
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco12_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 write_db $::env(RESULTS_DIR)/6_0_eco12_routed.odb
-
-# ----------------------------------------------------------------------------
-# Antenna rounds
-# ----------------------------------------------------------------------------
-
-# The antenna repair routes its nets again globally and, in a session that
-# has run the incremental route, marks their guides congested. The
-# detailed router then refuses the whole block (DRT-0352). Those guides are
-# written again unmarked, and the route's fault report judges the nets.
-proc unmark_guides {block} {
-  set names {}
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      if {![$guide isCongested]} {
-        continue
-      }
-      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-      $copy setIsJumper [$guide isJumper]
-      odb::dbGuide_destroy $guide
-      lappend names [$net getName]
-    }
-  }
-  set names [lsort -unique $names]
-  puts "eco12: congested guides written again on [llength $names] nets: [lrange $names 0 9]"
-}
-
-# As in the release's ECO stage: every placed cell is locked so that only
-# the new diodes move, the diodes are freed from FIRM for the legalizer,
-# and every cell gets its own status back before the route
-set rounds 0
-while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    set placement [$inst getPlacementStatus]
-    dict set status $inst $placement
-    if {$placement eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  repair_antennas
-  foreach inst [$block getInsts] {
-    if {![dict exists $status $inst]} {
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] 1
-        }
-      }
-    } elseif {[dict get $status $inst] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    } else {
-      $inst setPlacementStatus [dict get $status $inst]
-    }
-  }
-  detailed_placement
-  dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-  }
-  foreach name [split_nets $block [dict create]] {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-    dict set nets $name 1
-    puts "eco12: $name split on a pin, routed again"
-  }
-  unmark_guides $block
-  clock_trunk::restore $block
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco12_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  incr rounds
-}
-puts "eco12: $rounds antenna rounds"
-
-# The rounds check the SRAM routing copy, and the count on the kit's
-# abstract is logged as well (no round is run on it)
-sram_pin_access::swap_to_kit
-set kit_antennas [check_antennas]
-sram_pin_access::swap_to_access
-puts "eco12: $kit_antennas nets break an antenna rule on the kit's SRAM abstract"
-clock_trunk::verify $block
-
-# ----------------------------------------------------------------------------
-# Stubs and fill
-# ----------------------------------------------------------------------------
-
-sram_pin_access::draw [dict keys $nets]
-filler_placement $::env(FILL_CELLS)
-global_connect
-sram_pin_access::swap_to_kit
-check_placement -verbose
-
-foreach net {VDD VSS} {
-  check_power_grid -net $net -dont_require_terminals
-}
-
-# ----------------------------------------------------------------------------
-# Summary
-# ----------------------------------------------------------------------------
-
-set open 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    puts "eco12: [$net getName] has no wire"
-    incr open
-  }
-}
-set channel [open $::env(REPORTS_DIR)/6_0_eco12_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start [$inst getName]] && ![string match *__fill_* [[$inst getMaster] getName]]} {
-    incr added
-  }
-}
-lassign [eco12_place::changed $block $start] moved resized removed
-puts "eco12: $added cells added ([llength $new] of the change), [llength $moved] start cells moved,\
-      [llength $resized] resized, [llength $removed] removed, [dict size $nets] nets routed again, $open without a wire,\
-      $rounds antenna rounds, $violations router faults, [expr {([clock seconds] - $started) / 60}] minutes"
-if {[llength $moved] || $open} {
-  error "eco12: [llength $moved] start cells moved and $open nets without a wire"
-}
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -129,10 +129,10 @@ eco12-check-bad: $(R12_CHANGE)/r12_1_netlist.odb
 R12_ECO      = $(call RESULTS,eco12)
 R12_MODES   := func shift
 
-$(R12_ECO)/6_final.odb: $(R12_CHANGE)/r12_1_netlist.odb $(R12_CHANGE)/new_flops.tsv $(R12_NETLIST) \
-                        $(ROOT)/flow/eco12.tcl $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_clock_leaves.tcl \
-                        $(ROOT)/flow/eco12_scan.tcl $(ROOT)/flow/eco12_timing.tcl $(ROOT)/flow/eco_extract.tcl \
-                        $(ROOT)/flow/eco12_sram_slew.tcl $(ROOT)/flow/eco_slew.tcl
+$(R12_ECO)/6_0_eco12_routed.odb: $(R12_CHANGE)/r12_1_netlist.odb $(R12_CHANGE)/new_flops.tsv $(R12_NETLIST) \
+                                 $(ROOT)/flow/eco12.tcl $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_clock_leaves.tcl \
+                                 $(ROOT)/flow/eco12_scan.tcl $(ROOT)/flow/eco12_start.tcl $(ROOT)/flow/eco12_antenna.tcl \
+                                 $(ROOT)/flow/eco_extract.tcl $(ROOT)/flow/eco12_sram_slew.tcl $(ROOT)/flow/eco_slew.tcl
 	rm -rf $(call VARIANT,eco12)
 	mkdir -p $(call VARIANT,eco12)
 	cp $(call RESULTS,eco)/6_final.odb $(R12_ECO)/6_0_eco_in.odb
@@ -146,6 +146,13 @@ $(R12_ECO)/6_final.odb: $(R12_CHANGE)/r12_1_netlist.odb $(R12_CHANGE)/new_flops.
 	$(ORFS) FLOW_VARIANT=eco12 RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(ORFS) FLOW_VARIANT=eco12 ECO_DRC_REPORT=$(WORK_HOME)/reports/sky130hd/pma_rx/eco/6_0_eco_drc.rpt \
 	  RUN_SCRIPT=$(ROOT)/flow/eco12.tcl RUN_LOG_NAME_STEM=6_0_eco12 run
+
+# The antenna rounds, stubs and fill in a session of their own, which reads
+# the first session's databases
+$(R12_ECO)/6_final.odb: $(R12_ECO)/6_0_eco12_routed.odb $(ROOT)/flow/eco12_final.tcl $(ROOT)/flow/eco12_start.tcl \
+                        $(ROOT)/flow/eco12_place.tcl $(ROOT)/flow/eco12_antenna.tcl $(ROOT)/flow/eco12_timing.tcl
+	rm -f $(R12_ECO)/6_1_fill.odb $(R12_ECO)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco12 RUN_SCRIPT=$(ROOT)/flow/eco12_final.tcl RUN_LOG_NAME_STEM=6_0_eco12_final run
 	$(call r12_finish,eco12,$(R12_ECO)/6_0_eco12_leaves.tsv)
 
 # The final report, GDS and each mode's slack and clock leaves of a
