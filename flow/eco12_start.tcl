@@ -39,12 +39,18 @@ proc eco12_start::renumber_diodes {block} {
 }
 
 # The change's database read again on its own, its diodes numbered as the
-# first session numbered them: returns the start cells' record and the
-# names of the new (unplaced) cells
+# first session numbered them and without its fill cells, which the first
+# session removed before it recorded the start cells: returns the start
+# cells' record and the names of the new (unplaced) cells
 proc eco12_start::read {path} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
   set block [[$db getChip] getBlock]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      odb::dbInst_destroy $inst
+    }
+  }
   renumber_diodes $block
   set start [eco12_place::record $block]
   set new {}
