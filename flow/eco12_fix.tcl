@@ -420,6 +420,14 @@ proc fix_report_nets {block path} {
   return $found
 }
 
+# The incremental global route starts before the split: it gives no guide
+# to a net that was made before it started and whose pins none of its
+# later moves or connections touch (R50: eco12_fix_split_0_net, a new
+# buf_4 driving nine released clock gate enables, was left without a wire;
+# made again after the start, the same net got its guides)
+reserved_blockages_lift
+global_route -start_incremental
+
 set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set split_count 0
 foreach name [dict keys [fix_report_nets $block $violators]] {
@@ -482,9 +490,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair of the new cells' nets
 # ----------------------------------------------------------------------------
-
-reserved_blockages_lift
-global_route -start_incremental
 
 set held_cells {}
 set held_nets {}
