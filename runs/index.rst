@@ -59,5 +59,7 @@ that a stage's repair read before its route, not one after it.
    R45    1071bce    1.2 electrical, stopped  not read    not read    not read     n/a         1      not read      r45
    R46    267f705    1.2 electrical, signoff  +0.217      0           +0.058       n/a         0      2,384,953     r46
    R47    029d252    1.1 rebuilt, checks      +0.224      0           +0.070       0           0      2,373,985     r47
-   R48    2a160e9    1.2 ECO, stopped         not read    not read    not read     n/a         n/a    not read      r48
+   R48    2a160e9    1.2 ECO, route ended     not read    not read    not read     n/a         0      not read      r48
+   R49    57d4154    1.2 ECO (from R48)       -0.866      not read    +0.057       n/a         0      2,384,010     r49
+   R50    7a3eed4    1.2 fix, stopped         not read    not read    not read     n/a         0      not read      r50
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

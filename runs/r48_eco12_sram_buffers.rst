@@ -68,3 +68,12 @@ stages, signoff, make checks and the views. Whether the 27 new buf_8 bring
 the inputs under 0.15 ns on the routed extraction is therefore not known;
 the trial on R47's global route (commit 02a3e49) read 0.110 ns at worst on
 the placement estimate.
+
+Found in the next session
+=========================
+
+The route ended before the session stopped: 6_0_eco12.log goes on past
+06:41 to a 17th pass with 0 violations and DRT-0198 (complete detail
+routing), and the stage had written 6_0_eco12_routed.odb. Its antenna
+rounds, fill and reports never ran. R49 finishes the stage from that
+database.
