@@ -72,8 +72,9 @@ the placement estimate.
 Found in the next session
 =========================
 
-The route ended before the session stopped: 6_0_eco12.log goes on past
-06:41 to a 17th pass with 0 violations and DRT-0198 (complete detail
-routing), and the stage had written 6_0_eco12_routed.odb. Its antenna
+The route ended before the session stopped: the last lines of
+6_0_eco12.log, written at 06:41 after the ones read then, show a 17th pass
+with 0 violations and DRT-0198 (complete detail routing), and the stage
+had written 6_0_eco12_routed.odb. Its antenna
 rounds, fill and reports never ran. R49 finishes the stage from that
 database.
