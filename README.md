@@ -153,7 +153,7 @@ make eco                   # release 1.1's ECO stage on the routed block (varian
 make eco-src eco-synth     # release 1.2: the patched copy under build/r12/src, synthesized (variant r12)
 make eco12-netlist         # the netlist change applied to release 1.1's final database (build/r12/change)
 make eco12-check           # the edited database's new and changed inputs proved equal to the new netlist
-make eco12                 # release 1.2's ECO stage: place, clock, stitch, repair, route (variant eco12)
+make eco12                 # release 1.2's ECO stage: place, clock, stitch, repair, route; antenna rounds and fill in a second session (variant eco12)
 make eco12-fix             # release 1.2's fix stage on that database: repair, late leaves, router faults (variant eco12fix)
 make eco12-elec            # release 1.2's electrical stage: nets over a slew or capacitance limit split (variant eco12elec)
 make checks                # the project's checks of the final layout (FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12 for 1.2)
@@ -276,9 +276,8 @@ Release 1.2:
   the routed extraction; they should go when the fix stage next changes.
 * Repeated code, kept so that the databases of earlier runs stay the
   product of the committed scripts: flow/eco12.tcl repeats about 50 lines
-  of flow/eco.tcl (nets routed again, antenna rounds) and keeps the
-  antenna rounds inline that flow/eco12_antenna.tcl holds; the end of
-  flow/eco12.tcl (stubs, fill, supply check, summary) stands again in
+  of flow/eco.tcl (nets routed again); the end of flow/eco12_final.tcl
+  (stubs, fill, supply check, summary) stands again in
   flow/eco12_fix.tcl and flow/eco12_elec_final.tcl; flow/eco12_elec.tcl
   repeats the fix stage's report reader and net split, and the fix stage's
   read_faults repeats eco12_faults::read; the opening of
