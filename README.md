@@ -27,21 +27,21 @@ the electrical stage (make eco12-elec), whose database
 signoff/pma_rx_r12.toml and make checks read. The pma_rx Specification,
 section 8, gives the method.
 
-Release 1.2 is **not signed off**, and no final database of its present
-RTL exists. Its patches, model, bench, coverage and mutants pass (signoff
-run signoff/pma_rx_r12.toml --only lock,design,bench,coverage,mutants at
-commit af880be, and CI), with the coefficient crossing's test coef_reset
-(78 of 78 cases; 46 fail on the RTL before the mend, release 1.1's
-included). The netlist change of the present RTL is 147 new and 36 changed
-registers with 1,508 copied cone cells. Its ECO stage (run R48, commit
-2a160e9) placed, clocked and stitched the new cells, buffered the 27 SRAM
-inputs over 0.15 ns, and was routing when this session ended
-(runs/r48_eco12_sram_buffers.rst). The fix and electrical stages have not
-run on the present change. The last complete release 1.2 database, R46
-(the RTL before the coefficient mend), failed signoff on clocks and
-electrical (runs/r46_eco12_elec_final.rst). The electrical stage now gives
-far released loads to its split buffer (commit d3396e0), and the clock
-leaf that the fix stage routes long is still open (Open items).
+Release 1.2 is **not signed off**. Its patches, model, bench, coverage and
+mutants pass (signoff run signoff/pma_rx_r12.toml --only
+lock,design,bench,coverage,mutants at commit af880be, and CI), with the
+coefficient crossing's test coef_reset (78 of 78 cases; 46 fail on the RTL
+before the mend, release 1.1's included). The netlist change of the
+present RTL is 147 new and 36 changed registers with 1,508 copied cone
+cells. Its three stages have run: ECO (R48 and R49), fix (R51) and
+electrical (R52, func ss setup +0.2191 ns, ff hold +0.0525 ns in the
+project's timing step, 0 router faults). Signoff has not run on R52's
+final database. Probes without --record passed the logic checks on R49's
+database (crossings and frozen among them) and 16 layout, decks and
+timing checks on R51's (clocks 13 of 13, slack 42 of 42, drc, lvs), where
+electrical failed on the nets that R52 then split (runs/r52_eco12_elec.rst).
+On R49's database the project's SRAM slew check read 0 of 400 inputs over
+0.15 ns (0.147 ns worst) and the clock caps were met.
 
 Release 1.1 is the ECO stage's final database of run R26. Its recorded
 signoff run (signoff run signoff/pma_rx.toml -D variant=eco --record,
@@ -140,9 +140,11 @@ It runs four legs side by side and prints `N passed, N failed`:
   must see the change's crossing test fail on release 1.1's RTL
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
-90147fb in 1,790 s and at ae10885 in 1,582 s, each beside an 8-thread flow
-run, so over the 20-minute aim; no run on an idle machine was made this
-session. The commits after 90147fb change only this README and a run record.
+281764b in 1,535 s, beside an 8-thread flow run, so over the 20-minute aim;
+no run on an idle machine was made. The commits after 281764b change the
+fix stage's script (its incremental route now starts before the split,
+which CI does not run; its report readers, which CI's eco12-readers-bad
+reads, are unchanged and were run by hand), run records and this README.
 
 ## Build
 
@@ -200,6 +202,11 @@ build/ is a work folder that the flow fills and that is never committed.
   survivor reset, rst_sym_n in both clocks, clk_ring stopping, start-up
   echo and rate offset from the reference model).
 
+* The ECO stage runs in two sessions (flow/eco12.tcl to its routed
+  database, flow/eco12_final.tcl for antenna rounds and fill), and the
+  fix stage starts its incremental route before its shared-net split, so
+  that a split buffer's new net gets guides (R50 had left one open).
+
 Release 1.1's closures (antenna and slew, run R26; clock slew, SRAM
 abstract, supply cut, trunks, reserved tracks and drc, run R25) stand.
 
@@ -209,28 +216,21 @@ signoff/pending holds release 1.1's SRAM slew miss (check_sram_slew).
 
 Release 1.2:
 
-* No final database of the present RTL. The ECO stage (R48) stopped with
-  the session while routing; the fix and electrical stages, signoff with
-  --record, make checks and the views are to run on it. A release build
-  from an empty folder takes about 4.5 hours for release 1.1 and about 6
-  more for release 1.2's three stages at 8 threads, longer than one
-  session, so it needs the build folder kept between sessions.
-* signoff/pma_rx_r12_frozen.toml still lists R46's change (145 new flops);
-  make r12-frozen writes it from the ECO stage's lists of the present
-  change (147 new flops) once that stage has ended.
-* The fix stage routes the leaf nets of moved flops in one pass with the
-  signal nets; in R38 the status load leaf clknet_3_7 was routed on 1,088
-  um of wire against 260 um in R37, and R46's signoff failed clocks on it
-  (319 ps of clock-pin slew at typical on 21 pins, cap 150 ps). The cause
-  of the detour (global or detailed route) was not read, and no change is
-  made yet.
+* Signoff with --record and make checks on R52's final database
+  (FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12), the views, and the targets
+  and integration notes of that result. R52 is in the build folder of this
+  machine; from an empty folder release 1.1 takes about 4.5 hours and
+  release 1.2's stages about 3.5 more at 8 threads.
+* The long status load leaf of R38 (1,088 um, which failed R46's signoff
+  on clocks) did not recur, since no flop of that gate moved in the fix
+  stage of the present change (R51); its cause was not read.
 * The electrical stage's change for far released loads (commit d3396e0)
-  has not run. It keeps the split buffer beside the driver, so a far load
+  ran in R52; whether it meets signoff's limits is not known. It keeps the split buffer beside the driver, so a far load
   is reached over a long wire from a buf_8, and no buffer is placed along
   a wire.
 * The new reset crossing of the coefficient mend (rst_sym_n to
-  u_sym_ring_reset) is listed in signoff/pma_rx_r12.toml, but signoff's
-  crossings check has not run on a release 1.2 netlist of the present RTL.
+  u_sym_ring_reset) is listed in signoff/pma_rx_r12.toml; signoff's
+  crossings check passed on R49's netlist in a probe, not in a recorded run.
   A symbol reset that asserts within a flop's setup window of the clk_ring
   edge at which an access completes resolves either way, as any
   asynchronously asserted reset does; both outcomes are allowed by the
