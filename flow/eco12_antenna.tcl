@@ -2,8 +2,8 @@
 # eco12_antenna.tcl    Antenna rounds of a release 1.2 ECO session
 # ============================================================================
 
-# The fix stage's rounds. flow/eco12.tcl holds the same procedures and loop
-# inline (run R33), and is to source this file when it is next changed.
+# The rounds of the ECO stage's second session (flow/eco12_final.tcl), the
+# fix stage and the electrical stage; flow/eco12.tcl uses split_nets.
 
 # Nets whose wire the last detailed route split at a gcell line, with the
 # truncated end inside one of their own pins, leaving out those named. The

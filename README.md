@@ -277,8 +277,11 @@ Release 1.2:
 * Repeated code, kept so that the databases of earlier runs stay the
   product of the committed scripts: flow/eco12.tcl repeats about 50 lines
   of flow/eco.tcl (nets routed again); the end of flow/eco12_final.tcl
-  (stubs, fill, supply check, summary) stands again in
-  flow/eco12_fix.tcl and flow/eco12_elec_final.tcl; flow/eco12_elec.tcl
+  (stubs, fill, supply check, summary), moved there from flow/eco12.tcl,
+  stands again in flow/eco.tcl, flow/eco12_fix.tcl and
+  flow/eco12_elec_final.tcl, and its opening (settings, hooks, sources)
+  repeats that of flow/eco12.tcl and flow/eco12_elec.tcl (duplicates
+  --change --base f5942c2: 5 pairs, all of these); flow/eco12_elec.tcl
   repeats the fix stage's report reader and net split, and the fix stage's
   read_faults repeats eco12_faults::read; the opening of
   flow/eco12_elec_final.tcl repeats that of flow/eco12_elec.tcl. This
