@@ -163,13 +163,12 @@ A symbol reset near this minimum can delay the adoption of a waiting
 configuration word by a few edges. Release 1.2 raises the minimum (pma_rx
 Interface, sections 6 and 8).
 
-Release 1.1 can lose a coefficient access that is accepted 2 to 4 clk_ring
-cycles (3 to 5 for a table word) before rst_sym_n falls. It is reported
-done during the reset and is not carried out, so a write leaves the reset
-value and a read returns the value from before the reset. With release 1.1
-the master must repeat an access whose acceptance came that close to a
-symbol reset. Release 1.2 carries such an access out after the reset
-(pma_rx Interface, section 8).
+Release 1.1 can lose a coefficient access that is pending when rst_sym_n
+falls: it is reported done during the reset and is not carried out (the
+window is given in the pma_rx Interface, section 8). With release 1.1 the
+master must repeat, after a symbol reset, every access that a COEF_STATUS
+read had not shown complete before rst_sym_n fell. Release 1.2 carries such
+an access out after the reset.
 
 The constraints time each reset input to the first synchronizer stage
 within one clk_sym period (13.333 ns) with no hold check.
@@ -502,8 +501,6 @@ runs/r26_eco_round.rst). On it were run:
   extraction against the 0.15 ns to which the SRAM view can be trusted
   (pma_rx Specification, section 5.6), so setup at those SRAM inputs rests
   on a view used past its range. The miss stands in signoff/pending.
-  Before ae10885 the clock check read the flow's nominal extraction for
-  both corners (R26: clk_sym 0.581 ns of skew at ss)
 * make views NUM_CORES=2: every view written and read back (section 8);
   each timing model is written in a session with only its own corner's
   Liberty, so the fast model's clock-to-output is the fast corner's (1.236

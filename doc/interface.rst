@@ -331,10 +331,11 @@ A tap write loads the tap at edge s+3, and a tap read samples it at that
 edge. Cycle r+243 is the first after the sweep's last write, and the latest
 times in the table do not apply to a table access that the sweep delays. The
 symbol domain raises its done flag at the edge after a tap access and at the
-second edge after a table access's cycle. pending falls at the third
+second edge after a table access's cycle. pending falls at the second
 clk_ring edge after the one that first takes the flag, within 3 clk_ring
-cycles (120 ns) of it, and a read sets read_valid and loads COEF_DATA at the
-same edge. A completed write clears read_valid and leaves COEF_DATA as it
+cycles (120 ns) of the flag, and a read sets read_valid and loads COEF_DATA
+at the same edge. A register read executed at that edge still shows pending
+1. A completed write clears read_valid and leaves COEF_DATA as it
 is. Both keep their values while an access is pending. The master polls
 COEF_STATUS, and then reads COEF_DATA, with ordinary register reads. The
 acknowledge takes up to four clk_ring cycles to return after pending falls,
@@ -509,10 +510,18 @@ listed below. Nothing else changes.
    Waiting configuration word       at edge r+2 after a symbol reset of at      at edge r+2                            5.4
                                     least 12 clk_sym cycles, by edge r+5
                                     after a shorter one
-   Access pending at rst_sym_n      one accepted 2 to 4 clk_ring cycles         carried out after the reset and        5.5, 6
-                                    before (3 to 5 for a table word) can be     reported then
-                                    reported done during the reset and is lost
+   Access pending at rst_sym_n      lost in the window given below              carried out after the reset and        5.5, 6
+                                                                                reported then
    ===============================  ==========================================  =====================================  =======
 
-A lost write leaves the coefficient at its reset value, and a lost read
+Release 1.1 loses a coefficient access when rst_sym_n falls between the
+first clk_ring edge that takes the symbol domain's done flag for it and the
+fall of pending (section 5.5), which comes at most about 3 clk_ring cycles
+after the access is carried out. The access is then reported done during
+the reset and is not carried out again. That is 2 to 4 clk_ring cycles
+after acceptance (3 to 5 for a table word) unless something held the
+access back: a table word that waits for the sweep is carried out in cycle
+r+243, and an access that an earlier symbol reset left pending is carried
+out after that reset, so each is exposed that long after its acceptance. A
+lost write leaves the coefficient at its reset value, and a lost read
 returns the value from before the reset.

@@ -277,20 +277,20 @@ The frame, registers and crossings are given in the pma_rx Interface,
 section 5. Crossing words sit in transfer registers that no reset clears.
 From release 1.2 a transfer register is loaded only while its handshake is
 idle and its own domain is out of reset. In release 1.1 a reset of the
-sending domain cleared the handshake, so the register was reloaded with
-reset values while the receiving side could still be loading the previous
+sending domain clears the handshake, so the register is reloaded with
+reset values while the receiving side can still be loading the previous
 word. Requests and acknowledges follow a four-phase handshake through
 sync_2ff synchronizers.
 
 From release 1.2 the ring side's synchronizer of the coefficient
 crossing's done flag is also cleared while the symbol domain is in reset,
 by the symbol reset brought into clk_ring through a reset synchronizer of
-its own (asserted at once, released at the second clk_ring edge). In
-release 1.1 a done flag that this synchronizer took just before a symbol
-reset completed the access on the ring side after the reset had returned
-the coefficient to its reset value, and the request fell, so the access was
-lost. Now the request stays up through the reset and the access is carried
-out again after it. The configuration and status crossings carry their
+its own (asserted at once, released at the second clk_ring edge), so the
+request stays up through the reset and the access is carried out after it.
+In release 1.1 the ring reset alone clears that synchronizer: a done flag
+that it took before a symbol reset completes the access on the ring side
+during the reset, the request falls, and the access is not carried out
+(pma_rx Interface, section 8). The configuration and status crossings carry their
 words continuously, so an acknowledge cleared in the same way only delays
 the next word.
 
@@ -582,13 +582,13 @@ placement passes cannot pull it towards its fan-in. The soft blockages do
 not bind the legalizer, so the buffers of the read-side and write-side pins
 stay in the channels. An edge flush with the core has no rows beyond it, so
 the buffer of a pin there stands round the nearer corner of the macro,
-about 80 um away. It was meant to be a buf_8, because a buf_4 there reached
-0.17 ns with placement parasitics, but the macros stand 0.15 um inside the
-core edge, so flow/sram_drivers.tcl did not see the edge as flush: these
-pins got a buf_4, which the legalizer moved round the corner. The repair
-at global route then hung a buf_2 and a buf_1 beside that driver, and the
-ECO stage's repair a clkbuf_1 after them, which drives the 90 um to the
-pin. On release 1.1's database 27 of the 400 switching inputs (addr1[3:1]
+about 80 um away. flow/sram_drivers.tcl gives such a pin a buf_8 only
+where the macro edge lies on the core edge, and the macros stand 0.15 um
+inside it, so these pins get a buf_4 (0.17 ns there with placement
+parasitics), which the legalizer moves round the corner. In release 1.1
+the repair at global route hangs a buf_2 and a buf_1 beside that driver,
+and the ECO stage's repair a clkbuf_1 after them, which drives the 90 um
+to the pin. On release 1.1's database 27 of the 400 switching inputs (addr1[3:1]
 of every macro, and addr0[2], [6] and [7] of one) read 0.32 to 0.84 ns at
 ss on the max RC extraction (make checks, scripts/check_sram_slew.tcl, run
 R47), so release 1.1 misses the 0.15 ns.
