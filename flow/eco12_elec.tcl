@@ -12,7 +12,8 @@
 # limit that a new cell drives or loads by a new buf_8 beside its driver:
 # a released driver gives the buffer its new loads and its released loads
 # beyond 50 um and keeps the rest, and a new driver gives the buffer all
-# its loads. Only the new buffers move; their nets are routed again with the
+# its loads. A new load on an input port's net goes to the output of the
+# port's input buffer instead. Only the new buffers move; their nets are routed again with the
 # clock trunks held, and the stage ends as the fix stage does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -111,6 +112,7 @@ set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set nets [dict create]
 set count 0
+set moved_to_buffer 0
 set left {}
 foreach name [dict keys $over] {
   set net [$block findNet $name]
@@ -136,6 +138,54 @@ foreach name [dict keys $over] {
       lappend released_loads $iterm
     } else {
       lappend new_loads $iterm
+    }
+  }
+  # An input port's net: the netlist change hangs a new load of a port on
+  # the port's own net, where release 1.1 has only the port's input buffer.
+  # In R52 the new reset bypass of u_sym_ring_reset (eco12_c873, eco12_c874)
+  # took test_mode 300 um past input97, and signoff read 1.535 ns there.
+  # The new loads, and the diodes beside them, go to the input buffer's
+  # output, which carries the same value, so no cell is added.
+  if {$driver eq "NULL" && [llength [$net getBTerms]] && !$macro} {
+    set port_buffer NULL
+    foreach iterm $released_loads {
+      set lib_cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+      if {$lib_cell ne "" && [$lib_cell is_buffer]} {
+        if {$port_buffer ne "NULL"} {
+          error "eco12_elec: port net $name has more than one released buffer"
+        }
+        set port_buffer [$iterm getInst]
+      }
+    }
+    if {$port_buffer ne "NULL" && [llength $new_loads]} {
+      set moving $new_loads
+      set diodes_moved 0
+      foreach diode $diodes {
+        lassign [elec_center [$diode getInst]] dx dy
+        set best {}
+        foreach iterm [concat $new_loads $released_loads] {
+          lassign [elec_center [$iterm getInst]] lx ly
+          set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $iterm]
+          }
+        }
+        if {[lindex $best 1] in $new_loads} {
+          lappend moving $diode
+          incr diodes_moved
+        }
+      }
+      set output [[$port_buffer findITerm X] getNet]
+      foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      dict set nets $name 1
+      dict set nets [$output getName] 1
+      incr moved_to_buffer
+      puts "eco12_elec: port net $name: [llength $new_loads] new loads and $diodes_moved of [llength $diodes] diodes\
+            moved to the output of its input buffer [$port_buffer getName] (net [$output getName])"
+      continue
     }
   }
   if {$driver eq "NULL" || $macro} {
@@ -208,7 +258,8 @@ foreach name [dict keys $over] {
         [llength $released_loads] released and [llength $new_loads] new loads, [expr {[llength $moving] - $diodes_moved}] loads\
         ($far_released released beyond 50 um) and $diodes_moved of [llength $diodes] diodes moved to the buffer"
 }
-puts "eco12_elec: $count nets split, [llength $left] over a limit left as they are: [lrange $left 0 19]"
+puts "eco12_elec: $count nets split, $moved_to_buffer port nets' new loads moved to the input buffer,\
+      [llength $left] over a limit left as they are: [lrange $left 0 19]"
 
 eco12_place::legalize $block $start
 check_placement -verbose
