@@ -64,3 +64,45 @@ These are the nets that the electrical stage exists for; its own report
 on R51's extraction (6_0_eco12_elec_before.rpt) lists the same pins
 (snapshot[99]/SCD 8.66 ns, window_sum[13]/Q 0.61 pF). clocks passing on
 R51 shows the status load leaves without R38's detour.
+
+Signoff on R52's final database
+===============================
+
+Added in the next session. signoff run signoff/pma_rx_r12.toml --record
+-j 10 --out build/signoff/pma_rx-r12 at commit a67f008 (documents only
+since b0ffb74), 16:32 to 17:58: SIGNOFF FAIL, 29 passed (drc 4,409 s, lvs,
+routing, ir, slack 42 of 42, clocks 13 of 13, crossings 10 of 10, frozen 7
+of 7, gatesim 24 of 24, equiv, rtl, mutants, coverage, among them);
+electrical failed, 17 of 19::
+
+   fail slew/func/ss_100C_1v60: 42 pins over; worst eco12_c873/B 1.535 ns (at most 1.5), ANTENNA_8011/DIODE 1.535 ns (at most 1.5)
+   fail slew/shift/ss_100C_1v60: 42 pins over; worst eco12_c873/B 1.535 ns (at most 1.5), ANTENNA_8011/DIODE 1.535 ns (at most 1.5)
+
+All 42 pins are on one net, the port net test_mode (max_slew.rpt: the
+port itself at 1.504 ns, input97/A 1.526 ns, the 36 diodes beside input97
+and the two new loads). The netlist change hangs the new reset bypass of
+u_sym_ring_reset (eco12_c873, nand2_1, and eco12_c874, inv_1, at about
+x = 1,043 to 1,079 um, y = 1,004 to 1,009 um) on the port net, where
+release 1.1 has only its input buffer input97 (clkdlybuf4s15_1, at 1,337,
+971 um), whose output feeds the bypass of both released reset
+synchronizers. The port net grew from 1,181 um of wire (release 1.1's
+final DEF) to 1,656 um (R49's, R51's and R52's), and its total
+capacitance on the max RC extraction of make checks from 0.201 pF to
+0.305 pF. The stage's own report had listed test_mode as over its 1.2 ns
+trigger and left it, since no cell drives it. The figures that --record
+wrote to runs/signoff.csv were not committed, since the run did not pass.
+
+make checks FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12 NUM_CORES=4 beside
+it: 0 misses in every check. Clock tree (max RC at ss, min RC at ff)::
+
+   clock      corner  sinks   earliest     latest       skew      limit
+   clk_ring   slow      349      2.267      2.691      0.424    3.5/0.6
+   clk_ring   fast      349      0.806      0.975      0.169          -
+   clk_sym    slow     9534      2.657      3.243      0.586    3.5/0.6
+   clk_sym    fast     9534      0.993      1.210      0.217          -
+   check_sram_slew: 440 signal inputs: 400 switching, 40 tied, 0 over 0.15 ns; worst 0.147 ns at g_table[4] addr0[7]
+   scan_shift: 12 chains of 823 822 823 823 822 822 822 822 822 822 822 822 flops, 4 lockup latches; every chain shifts in order
+   check_reset_x: 0 misses
+
+The fix (commit 45aaf0e) is in the electrical stage, which runs again from
+R51 as run R53.
