@@ -69,8 +69,8 @@ Signoff on R52's final database
 ===============================
 
 Added in the next session. signoff run signoff/pma_rx_r12.toml --record
--j 10 --out build/signoff/pma_rx-r12 at commit b0ffb74 (documents changed beside it, up to a67f008
-), 16:32 to 17:58: SIGNOFF FAIL, 29 passed (drc 4,409 s, lvs,
+-j 10 --out build/signoff/pma_rx-r12 at commit b0ffb74 (the documents of
+a67f008 were edited beside it), 16:32 to 17:58: SIGNOFF FAIL, 29 passed (drc 4,409 s, lvs,
 routing, ir, slack 42 of 42, clocks 13 of 13, crossings 10 of 10, frozen 7
 of 7, gatesim 24 of 24, equiv, rtl, mutants, coverage, among them);
 electrical failed, 17 of 19::
