@@ -12,8 +12,8 @@
 # limit that a new cell drives or loads by a new buf_8 beside its driver:
 # a released driver gives the buffer its new loads and its released loads
 # beyond 50 um and keeps the rest, and a new driver gives the buffer all
-# its loads. A new load on an input port's net goes to the output of the
-# port's input buffer instead. Only the new buffers move; their nets are routed again with the
+# its loads. The new loads of an input port's net go to a new buf_2 beside
+# the port's input buffer, on its output. Only the new buffers move; their nets are routed again with the
 # clock trunks held, and the stage ends as the fix stage does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -112,7 +112,8 @@ set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set nets [dict create]
 set count 0
-set moved_to_buffer 0
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set port_count 0
 set left {}
 foreach name [dict keys $over] {
   set net [$block findNet $name]
@@ -141,11 +142,15 @@ foreach name [dict keys $over] {
     }
   }
   # An input port's net: the netlist change hangs a new load of a port on
-  # the port's own net, where release 1.1 has only the port's input buffer.
-  # In R52 the new reset bypass of u_sym_ring_reset (eco12_c873, eco12_c874)
-  # took test_mode 300 um past input97, and signoff read 1.535 ns there.
-  # The new loads, and the diodes beside them, go to the input buffer's
-  # output, which carries the same value, so no cell is added.
+  # the port's own net, where release 1.1 has only the port's input buffer,
+  # and the fix stage moves such loads behind the buffer only when it is a
+  # buf or clkbuf. In R52 the new reset bypass of u_sym_ring_reset
+  # (eco12_c873, eco12_c874) took test_mode 300 um past input97, a
+  # clkdlybuf4s15_1, and signoff read 1.535 ns there. Hung on input97's
+  # output instead (R53), the weak delay buffer read 1.760 ns, against
+  # 1.016 ns with its released loads alone. The new loads, and the diodes
+  # nearest them, therefore go to a new buf_2 beside the input buffer,
+  # whose small input is the only load added to the buffer's output.
   if {$driver eq "NULL" && [llength [$net getBTerms]] && !$macro} {
     set port_buffer NULL
     foreach iterm $released_loads {
@@ -175,16 +180,24 @@ foreach name [dict keys $over] {
           incr diodes_moved
         }
       }
-      set output [[$port_buffer findITerm X] getNet]
+      set buffered [[$port_buffer findITerm X] getNet]
+      set cell   [odb::dbInst_create $block $port_buffer_master eco12_elec_port_$port_count]
+      set output [odb::dbNet_create $block eco12_elec_port_${port_count}_net]
+      incr port_count
+      [$cell findITerm A] connect $buffered
+      [$cell findITerm X] connect $output
       foreach iterm $moving {
         $iterm disconnect
         $iterm connect $output
       }
+      lassign [elec_center $port_buffer] x y
+      $cell setLocation [expr {$x - [$port_buffer_master getWidth] / 2}] [expr {$y - [$port_buffer_master getHeight] / 2}]
+      $cell setPlacementStatus PLACED
       dict set nets $name 1
+      dict set nets [$buffered getName] 1
       dict set nets [$output getName] 1
-      incr moved_to_buffer
       puts "eco12_elec: port net $name: [llength $new_loads] new loads and $diodes_moved of [llength $diodes] diodes\
-            moved to the output of its input buffer [$port_buffer getName] (net [$output getName])"
+            moved to [$cell getName] beside its input buffer [$port_buffer getName] (net [$buffered getName])"
       continue
     }
   }
@@ -258,7 +271,7 @@ foreach name [dict keys $over] {
         [llength $released_loads] released and [llength $new_loads] new loads, [expr {[llength $moving] - $diodes_moved}] loads\
         ($far_released released beyond 50 um) and $diodes_moved of [llength $diodes] diodes moved to the buffer"
 }
-puts "eco12_elec: $count nets split, $moved_to_buffer port nets' new loads moved to the input buffer,\
+puts "eco12_elec: $count nets split, $port_count port nets' new loads moved to a buffer beside the input buffer,\
       [llength $left] over a limit left as they are: [lrange $left 0 19]"
 
 eco12_place::legalize $block $start
