@@ -64,4 +64,5 @@ that a stage's repair read before its route, not one after it.
    R50    7a3eed4    1.2 fix, stopped         not read    not read    not read     n/a         0      not read      r50
    R51    c8de2e3    1.2 fix                  +0.220      not read    +0.056       n/a         0      2,384,370     r51
    R52    1216845    1.2 electrical           +0.219      not read    +0.053       n/a         0      2,385,360     r52
+   R53    45aaf0e    1.2 electrical           +0.218      not read    +0.052       n/a         0      2,385,400     r53
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========
