@@ -2,14 +2,15 @@
 pma_rx Integration Notes
 =============================
 
-These notes are the datasheet of pma_rx release 1.1 as a hard block. Every
-measured figure comes from the released database, the ECO stage's final
-database of run R26 (the ECO of commit 8cd0185 on the routed block of run
-R25, commit 9cab98a), unless its row names another run. Signoff's recorded
-run on it gave SIGNOFF PASS, but the project's SRAM slew check, added
-later, finds 27 SRAM signal inputs over 0.15 ns at ss (run R47), so the
-release is not signed off in full. Section 10 says what was run for these
-figures and what was not.
+These notes are the datasheet of pma_rx release 1.2 as a hard block. Every
+measured figure comes from the released database, the electrical stage's
+final database of run R54, unless its row names another run. That database
+is release 1.1's final database (run R26) with release 1.2's ECO stage
+(runs R48 and R49), fix stage (R51) and electrical stage (R54) on it.
+Signoff's recorded run on it gave SIGNOFF PASS, and every project check
+reads 0 misses. Release 1.1's figures are given where a chip that carries
+it needs them; release 1.1 misses the SRAM input slew of section 10.
+Section 10 says what was run for these figures and what was not.
 
 1 Block
 =======
@@ -29,10 +30,11 @@ block belongs to the chip, and the block's supply pins are its met4 straps.
    Top supply layer    met4
    Supplies            VDD, VSS (1.8 V nominal; timed at 1.60 V, ss)
    SRAMs               8 x sky130_sram_1kbyte_1rw1r_32x256_8
-   Standard cells      549,861 instances with fill and taps (final report of the ECO stage)
-   Utilization         44.03% at the floorplan, 46% in the final report
-   Signed off          signoff: SIGNOFF PASS, 29 checks passed (run R26); project
-                       checks: SRAM slew check misses 27 inputs (run R47, section 10)
+   Standard cells      550,435 instances with fill and taps; 151,361 without fill
+                       (final report)
+   Utilization         44.04% at the floorplan, 46.22% final (project clock-tree check)
+   Signed off          signoff: SIGNOFF PASS, 30 checks passed (run R54); project
+                       checks: 0 misses (run R54)
    ==================  ===============================================
 
 2 Ports
@@ -41,14 +43,15 @@ block belongs to the chip, and the block's supply pins are its met4 straps.
 The table gives every signal port by edge, with its layer and the span of
 its pin centres along the edge, in um from the die's lower-left corner
 (x on the north and south edges, y on the west and east edges). It was
-written by scripts/views/port_table.py from the released database. The
+written by scripts/views/port_table.py from the released database, and
+release 1.1's database (run R26) gives the same table. The
 budget is the share of the clock period that the chip may use outside the
 block: an input arrives at most that long after, and an output is
 captured no earlier than that long after, the block's mean clock arrival
 at its registers (section 3). The pma_rx Interface, section 2, gives each
 port's function.
 
-.. table:: Ports of the released database (run R26)
+.. table:: Ports of the released database (runs R54 and R26)
 
    =====  ============  ======  ====  =====  ==================  ==================
    Edge   Port          Dir     Bits  Layer  Position (um)       Budget
@@ -105,36 +108,38 @@ on the released database by the project's clock-tree check with the kit's
 max RC extraction at ss and min RC at ff (the SRAM clock pins are included
 for clk_sym).
 
-.. table:: Clock insertion delay and skew (run R47, R26's database)
+.. table:: Clock insertion delay and skew (run R54)
 
    ========  =========  =======  ==================  =========  =================
    Clock     Period     Corner   Insertion (ns)      Skew (ns)  Cap
    ========  =========  =======  ==================  =========  =================
-   clk_sym   13.333 ns  ss       2.656 to 3.240      0.584      3.5 ns, 0.6 ns
-   clk_sym   13.333 ns  ff       0.993 to 1.208      0.215      -
-   clk_ring  40.0 ns    ss       2.248 to 2.580      0.332      3.5 ns, 0.6 ns
-   clk_ring  40.0 ns    ff       0.802 to 0.933      0.131      -
+   clk_sym   13.333 ns  ss       2.658 to 3.243      0.586      3.5 ns, 0.6 ns
+   clk_sym   13.333 ns  ff       0.993 to 1.210      0.217      -
+   clk_ring  40.0 ns    ss       2.270 to 2.692      0.422      3.5 ns, 0.6 ns
+   clk_ring  40.0 ns    ff       0.807 to 0.976      0.169      -
    ========  =========  =======  ==================  =========  =================
+
+Release 1.1 (run R47, R26's database) reads clk_sym 2.656 to 3.240 ns at ss
+(0.584 ns of skew) and clk_ring 2.248 to 2.580 ns (0.332 ns).
 
 The port budgets count from the arrival at the register nearest the mean,
 which the hand-off SDCs hold as figures (section 8.4):
 
-.. table:: Arrival at the reference register (run R26)
+.. table:: Arrival at the reference register (run R54)
 
    ========  ======  ===============  ===============
    Clock     Mode    ss, max RC (ns)  ff, min RC (ns)
    ========  ======  ===============  ===============
-   clk_sym   func    2.680 to 2.963   1.019 to 1.126
-   clk_sym   shift   2.680 to 2.963   1.019 to 1.126
-   clk_ring  func    2.200 to 2.432   0.793 to 0.877
-   clk_ring  shift   2.200 to 2.432   0.793 to 0.877
+   clk_sym   func    2.685 to 2.968   1.020 to 1.128
+   clk_sym   shift   2.685 to 2.968   1.020 to 1.128
+   clk_ring  func    2.245 to 2.481   0.809 to 0.894
+   clk_ring  shift   2.245 to 2.481   0.809 to 0.894
    ========  ======  ===============  ===============
 
 The clock-pin slew at typical, which signoff caps at 150 ps, was met:
 signoff's clocks check passed all 13 items on the released database, with
-105.27 ps at worst over the 9,722 register clock pins (run R26). On
-global-route parasitics the project's measure read 101.75 ps at worst on
-clk_sym and 109.59 ps on clk_ring (run R25).
+142.81 ps at worst over 9,871 register clock pins, at u_register_ring/u_status_cdc/status_mse[9] (run R54;
+release 1.1, run R26: 105.27 ps over 9,722 pins).
 
 clk_ring may stop between frames, with ring_upd low. The crossings hold
 their state while it is stopped and complete when it returns, so the status
@@ -189,11 +194,13 @@ Hilbert curve over the flops.
    Test ports                  scan_en, test_mode, scan_in[11:0], scan_out[11:0]
    Shift clock                 25 MHz on clk_sym and clk_ring from one tester clock
    Shift set-up                scan_en and test_mode high, both resets high
-   Chain lengths               810 flops each; chain 2 also holds the two
-                               lockup latches (dlxtn) around its block of the
-                               327 clk_ring flops (positions 150 to 476,
-                               latches at 149 and 477)
-   Shift simulated             every chain shifts in order (scripts/scan_shift.py on the released database, 826 shifts)
+   Chain lengths               823 flops in chains 0, 2 and 3, 822 in the others;
+                               chain 2 holds two lockup latches (dlxtn) around
+                               its block of 340 clk_ring flops (positions 150 to
+                               489, latches at 149 and 490), and chain 3 two
+                               around its 9 clk_ring flops (306 to 314, latches
+                               at 305 and 315)
+   Shift simulated             every chain shifts in order (scripts/scan_shift.py on the released database, 839 shifts)
    ==========================  ================================================
 
 6 Power
@@ -220,7 +227,7 @@ signoff/power_sources.toml. The static IR drop of each rail must stay
 within 3% at the workload's power with 5 mW counted for each SRAM. Straps
 further apart than these raise the drop.
 
-.. table:: Static IR drop (signoff, run R26)
+.. table:: Static IR drop (signoff, run R54)
 
    =====  ===============  ===============
    Net    Worst drop       Limit
@@ -230,8 +237,9 @@ further apart than these raise the drop.
    =====  ===============  ===============
 
 Signoff fed VDD at 1,366 and VSS at 1,420 crossings with ideal supplies
-(static analysis, 5 mW counted for each SRAM), at a block power of 170.50 mW
-from the workload's activity.
+(static analysis, 5 mW counted for each SRAM), at a block power of 171.5 mW
+from the workload's activity (release 1.1, run R26: 0.896% on each rail
+at 170.50 mW).
 
 7 Keep-outs and Reserved Tracks
 ===============================
@@ -260,8 +268,8 @@ its log. The logs of every step stay in the work folder.
    make views
    make views FINAL_DB=build/.../6_final.odb FINAL_GDS=build/.../6_final.gds HANDOFF=build/...
 
-FINAL_DB defaults to the 6_final.odb of the variant that sign-off reads
-(FINAL_VARIANT, base unless set, or eco for the ECO stage's), FINAL_GDS to the GDS
+FINAL_DB defaults to the 6_final.odb of FINAL_VARIANT (eco, release
+1.1's, unless set; eco12elec for release 1.2's), FINAL_GDS to the GDS
 beside the database, and HANDOFF to build/pma_rx/handoff. A single view is
 built by naming its file as the target. The generators are in scripts/views/,
 and the same database gives the same files on every run.
@@ -285,10 +293,11 @@ The views are listed below.
    pma_rx_shift.sdc  scan shift mode constraints                 OpenSTA, with pma_rx.v at both corners
    ================  ==========================================  =============================================
 
-The views of release 1.1 were built by make views NUM_CORES=2 from the ECO
-stage's final database and GDS of run R26 (commit c927cb0), and every
-read-back passed (make's exit status 0, every log in the work folder free of
-warnings and errors). No port is timed through an SRAM in either model.
+The views of release 1.2 were built by make views FINAL_VARIANT=eco12elec
+NUM_CORES=2 from the final database and GDS of run R54 (commit 71a8c7a),
+and those of release 1.1 by make views NUM_CORES=2 from R26's (commit
+c927cb0). Every read-back passed (make's exit status 0, every log in the
+work folder free of warnings and errors). No port is timed through an SRAM in either model.
 The clock arrivals that the hand-off SDCs hold, the early and late arrival
 at the reference register, are those of section 3.
 
@@ -483,45 +492,43 @@ logic up to the block's pins.
 10 What Was Run
 ===============
 
+Release 1.2 is the electrical stage's final database of run R54, built at
+commit 0d6c6f3 on the fix stage's database of run R51, which was
+built on the ECO stage's database of run R49 (runs/r49_eco12_final.rst,
+runs/r51_eco12_fix.rst, runs/r54_eco12_elec_final.rst). Each stage ran in
+the same build folder with the stages before it kept as they stood, not
+from an empty folder. On it were run:
+
+* signoff run signoff/pma_rx_r12.toml --record (commit 71a8c7a): SIGNOFF
+  PASS, 30 checks passed
+* make checks FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12: 0 misses in every
+  check, from which come the clock figures of section 3 and the scan
+  figures of section 5; the SRAM slew check reads 0 of the 400 switching
+  SRAM signal inputs over 0.15 ns at ss on the max RC extraction (0.147 ns
+  at worst)
+* make views FINAL_VARIANT=eco12elec NUM_CORES=2: every view written and
+  read back (section 8); each timing model is written in a session with
+  only its own corner's Liberty, so the fast model's clock-to-output is
+  the fast corner's (1.236 ns for pcs_rx_valid at the smallest load, against 3.376 ns in the slow model)
+* scripts/views/port_table.py: the port table of section 2, the same on
+  R26's and R54's databases
+
 Release 1.1 is the ECO stage's final database of run R26: the ECO of
 commit 8cd0185 on the routed block of run R25, which `make signoff` built
 from an empty build folder at commit 9cab98a (runs/r25_closure_pass.rst,
-runs/r26_eco_round.rst). On it were run:
-
-* signoff run signoff/pma_rx.toml -D variant=eco --record (commit c927cb0):
-  SIGNOFF PASS, 29 checks passed
-* signoff run signoff/pma_rx.toml -D variant=eco --release (commit c927cb0,
-  with R26's record in runs/signoff.csv as committed in a1ea6ce): SIGNOFF
-  PASS, 30 checks passed, the record check among them
-* make checks (run R47, on the same database rebuilt bit for bit at commit
-  029d252, with the checks of commit ae10885): 0 misses in every check but
-  the SRAM slew check, from which come the clock figures of section 3 and
-  the scan figure of section 5. The SRAM slew check failed: 27 of the 400
-  switching SRAM signal inputs read 0.319 to 0.843 ns at ss on the max RC
-  extraction against the 0.15 ns to which the SRAM view can be trusted
-  (pma_rx Specification, section 5.6), so setup at those SRAM inputs rests
-  on a view used past its range. The miss stands in signoff/pending.
-* make views NUM_CORES=2: every view written and read back (section 8);
-  each timing model is written in a session with only its own corner's
-  Liberty, so the fast model's clock-to-output is the fast corner's (1.236
-  ns for pcs_rx_valid at the smallest load, against 3.376 ns in the slow
-  model)
-* scripts/views/port_table.py: the port table of section 2, the same on
-  R25's and R26's databases
-* make signoff NUM_CORES=8 from an empty build folder at commit 50c4de9
-  (run R27): the same ECO database bit for bit, SIGNOFF PASS with 30
-  checks passed, and 0 misses in every project check
-
-Release 1.2 has no final database of its present RTL, so every figure
-above is release 1.1's, and the views are release 1.1's. For release 1.2
-these were run at commit af880be: its patches applied and its model's
-tests; signoff run signoff/pma_rx_r12.toml --only
-lock,design,bench,coverage,mutants, which passed with the change's five
-bench runs; and make crossing-hold-r11. Release 1.1's configuration gave
-SIGNOFF PASS (30 passed) on run R28's database, which equals R26's, after
-its settings moved into signoff/pma_rx_common.toml, and its crossings check
-passed again on R47's database after the status snapshot's entry named its
-loaders (commit ae10885).
+runs/r26_eco_round.rst). On it were run signoff run signoff/pma_rx.toml -D
+variant=eco --record and --release (commit c927cb0, SIGNOFF PASS, 29 and
+30 checks passed), make views NUM_CORES=2, and make signoff NUM_CORES=8
+from an empty build folder at commit 50c4de9 (run R27: the same database
+bit for bit, SIGNOFF PASS). make checks (run R47, on the same database
+rebuilt bit for bit at commit 029d252) reads 0 misses in every check but
+the SRAM slew check: 27 of the 400 switching SRAM signal inputs read 0.319
+to 0.843 ns at ss on the max RC extraction against the 0.15 ns to which
+the SRAM view can be trusted (pma_rx Specification, section 5.6), so setup
+at those inputs rests on a view used past its range. The miss stands in
+signoff/pending. Release 1.1's configuration gave SIGNOFF PASS (30 passed)
+on run R28's database, which equals R26's, after its settings moved into
+signoff/pma_rx_common.toml.
 
 Not run: a check of the views at a chip level (no chip top exists here),
 a timing check of the models against flat timing, a density check (signoff

@@ -65,4 +65,5 @@ that a stage's repair read before its route, not one after it.
    R51    c8de2e3    1.2 fix                  +0.220      not read    +0.056       n/a         0      2,384,370     r51
    R52    1216845    1.2 electrical           +0.219      not read    +0.053       n/a         0      2,385,360     r52
    R53    45aaf0e    1.2 electrical           +0.218      not read    +0.052       n/a         0      2,385,400     r53
+   R54    0d6c6f3    1.2 electrical, signoff  +0.219      not read    +0.059       n/a         0      2,385,370     r54
    =====  =========  =======================  ==========  ==========  ===========  ==========  =====  ============  ========

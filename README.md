@@ -11,7 +11,7 @@ its own. The block is built flat on sky130hd with eight
 sky130_sram_1kbyte_1rw1r_32x256_8 macros, for 75 MHz at ss, 1.60 V, 100 C
 with 5% OCV.
 
-![pma_rx release 1.1, final layout of run R26](runs/r26_final_layout.png)
+![pma_rx release 1.2, final layout of run R54](runs/r54_eco12_elec_final.png)
 
 **Release 1.2** adds the link quality register QUALITY (mse, SQI and a
 valid bit over windows of 65,536 symbols), loads each clock-domain
@@ -27,21 +27,15 @@ the electrical stage (make eco12-elec), whose database
 signoff/pma_rx_r12.toml and make checks read. The pma_rx Specification,
 section 8, gives the method.
 
-Release 1.2 is **not signed off**. Its patches, model, bench, coverage and
-mutants pass (signoff run signoff/pma_rx_r12.toml --only
-lock,design,bench,coverage,mutants at commit af880be, and CI), with the
-coefficient crossing's test coef_reset (78 of 78 cases; 46 fail on the RTL
-before the mend, release 1.1's included). The netlist change of the
-present RTL is 147 new and 36 changed registers with 1,508 copied cone
-cells. Its three stages have run: ECO (R48 and R49), fix (R51) and
-electrical (R52, func ss setup +0.2191 ns, ff hold +0.0525 ns in the
-project's timing step, 0 router faults). Signoff has not run on R52's
-final database. Probes without --record passed the logic checks on R49's
-database (crossings and frozen among them) and 16 layout, decks and
-timing checks on R51's (clocks 13 of 13, slack 42 of 42, drc, lvs), where
-electrical failed on the nets that R52 then split (runs/r52_eco12_elec.rst).
-On R49's database the project's SRAM slew check read 0 of 400 inputs over
-0.15 ns (0.147 ns worst) and the clock caps were met.
+Release 1.2 is **signed off** on the electrical stage's final database
+of run R54: signoff run signoff/pma_rx_r12.toml --record (commit 71a8c7a)
+gave SIGNOFF PASS with 30 checks passed, and make checks reads 0 misses
+in every project check on it, the SRAM slew check included (0 of 400
+switching SRAM signal inputs over 0.15 ns at ss, worst 0.147 ns). The
+netlist change of the present RTL is 147 new and 36 changed registers with
+1,508 copied cone cells, built by the ECO stage (runs R48 and R49), the fix
+stage (R51) and the electrical stage (R54); runs/r54_eco12_elec_final.rst
+holds the record. Its datasheet is doc/integration.rst.
 
 Release 1.1 is the ECO stage's final database of run R26. Its recorded
 signoff run (signoff run signoff/pma_rx.toml -D variant=eco --record,
@@ -53,36 +47,36 @@ finds 27 of its 400 switching SRAM signal inputs over 0.15 ns at ss on the
 max RC extraction, worst 0.843 ns (run R47, runs/r47_release11_rebuild_checks.rst,
 listed in signoff/pending). Every other project check reads 0 misses on it.
 Release 1.1 is frozen, so the mend is release 1.2's. Its RTL is frozen at
-commit 9a8035f, and its datasheet is doc/integration.rst.
+commit 9a8035f.
 
 ## Targets
 
-The table gives each target against release 1.1's measurement, since
-release 1.2 has no final database yet. On the patched RTL the bench still
-measures 1.000 symbols a cycle and a receive latency of 26 cycles (signoff
-run signoff/pma_rx_r12.toml, bench).
+Release 1.2's figures are from run R54's final database, release 1.1's
+from R26's (R47 for the project checks). Release 1.2 is an ECO on release
+1.1's routed block, so the global route, size, utilization and outline
+rows are release 1.1's for both.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Symbol clock at ss, global route | 13.333 ns, within 5% at global route | -0.12 ns, TNS -1.00 ns, hold +0.05 ns after the repair session, no overflow | R25 | 9cab98a |
-| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup +0.2235 ns, hold +0.0697 ns at worst over ss and ff in both modes (signoff slack, 42 of 42); no pin over the slew, capacitance or fanout limits (signoff electrical, 19 of 19) | R26 | 8cd0185 |
-| Detailed route | no router fault | 0 faults after the route and each of its three antenna rounds (R25), and after the ECO's route and its two antenna rounds (R26); signoff routing passes | R26 | 8cd0185 |
-| Throughput | 1 symbol a cycle, transmit and receive | 1.000 | bench, test=workload | 9a8035f |
-| Receive latency | 32 cycles at most, input register to output register | 26, from the edge that registers the far-end symbol's cursor sample (pma_rx Interface, section 4) | bench, test=workload | 9a8035f |
-| Size | about 38,000 cells, ceiling 76,000 | 87,902 mapped cells at freeze (Yosys's count, SRAMs aside), TAIL_TAPS = 48 | R11 | 9a8035f |
-| Starting utilization | 44% | 44.03% (46% final) | R25, R26 | 9cab98a |
-| Outline | 1.6:1, die at most 5,326,000 um2 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze | R11 | 7be79ac |
-| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | clk_sym 2.656 to 3.240 ns, skew 0.584 ns at ss (max RC); 0.993 to 1.208 ns, 0.215 ns at ff (min RC); clk_ring 2.248 to 2.580 ns, 0.332 ns at ss (project check on R26's database) | R47 | 029d252 |
-| SRAM signal input slew | 0.15 ns at ss (pma_rx Specification, section 5.6) | 27 of 400 switching inputs over, 0.319 to 0.843 ns (max RC extraction, project check); missed, in signoff/pending | R47 | 029d252 |
-| Clock slew | 150 ps at tt | 105.27 ps at worst over 9,722 register clock pins (signoff clocks, 13 of 13) | R26 | 8cd0185 |
-| Static IR drop | 3% per rail | 0.896% on VDD, 0.896% on VSS, 5 mW per SRAM (signoff ir) | R26 | 8cd0185 |
-| Antenna | no net over the rule | 0 nets (signoff antenna) | R26 | 8cd0185 |
-| DRC, LVS, macros | clean, kit's SRAM abstract | signoff drc (SRAM GDS merged; density not checked), lvs (10 of 10) and macros (7 of 7) pass | R26 | 8cd0185 |
-| Reserved met4 tracks | no block shape within 0.45 um | 0 misses | R26 | 8cd0185 |
-| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 0 misses, 336 trunks | R26 | 8cd0185 |
-| Scan | 12 chains within one flop | 12 x 810 flops, 2 lockup latches, every chain shifts in order | R26 | 8cd0185 |
-| Padding | one site beside each listed cell | 0 misses | R26 | 8cd0185 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (the other two proved equivalent), signoff mutants passes | R26 signoff | c927cb0 |
+| Target | Specification | Release 1.2 | Release 1.1 |
+|---|---|---|---|
+| Symbol clock at ss, global route | 13.333 ns, within 5% at global route | as release 1.1 | -0.12 ns, TNS -1.00 ns, hold +0.05 ns after the repair session, no overflow (R25) |
+| Symbol clock at ss, final | 13.333 ns, setup and hold at ss and ff | setup +0.2190 ns, hold +0.0589 ns at worst over ss and ff in both modes (signoff slack, 42 of 42); no pin over the slew, capacitance or fanout limits (signoff electrical, 19 of 19) | setup +0.2235 ns, hold +0.0697 ns (signoff slack, 42 of 42); electrical 19 of 19 |
+| Detailed route | no router fault | 0 faults after each stage's route and antenna rounds (R49, R51, R54); signoff routing passes | 0 faults (R25, R26); signoff routing passes |
+| Throughput | 1 symbol a cycle, transmit and receive | 1.000 (bench, test=workload, patched RTL) | 1.000 (bench, test=workload, commit 9a8035f) |
+| Receive latency | 32 cycles at most, input register to output register | 26 | 26, from the edge that registers the far-end symbol's cursor sample (pma_rx Interface, section 4) |
+| Size | about 38,000 cells, ceiling 76,000 | 85,138 cells, buffers and ties aside (signoff size), TAIL_TAPS = 48 | 87,902 mapped cells at freeze (R11) |
+| Starting utilization | 44% | as release 1.1 (46.22% final, project clock-tree check) | 44.03% at the floorplan (46% final) |
+| Outline | 1.6:1, die at most 5,326,000 um2 | as release 1.1 | 2875.00 x 1795.20 um core, die 2895.24 x 1821.72 um (5,274,274 um2), fixed at freeze (R11) |
+| Insertion delay, skew | 3.5 ns, 0.6 ns at ss | clk_sym 2.658 to 3.243 ns, skew 0.586 ns at ss (max RC); 0.993 to 1.210 ns, 0.217 ns at ff (min RC); clk_ring 2.270 to 2.692 ns, 0.422 ns at ss (project check) | clk_sym 2.656 to 3.240 ns, skew 0.584 ns at ss (max RC); clk_ring 2.248 to 2.580 ns, 0.332 ns (R47) |
+| SRAM signal input slew | 0.15 ns at ss (pma_rx Specification, section 5.6) | 0 of 400 switching inputs over, worst 0.147 ns (max RC extraction, project check) | 27 of 400 over, 0.319 to 0.843 ns; missed, in signoff/pending (R47) |
+| Clock slew | 150 ps at tt | 142.81 ps at worst over 9,871 register clock pins (signoff clocks, 13 of 13) | 105.27 ps at worst over 9,722 register clock pins |
+| Static IR drop | 3% per rail | 0.896% on VDD, 0.896% on VSS, 5 mW per SRAM (signoff ir) | 0.896% on VDD, 0.896% on VSS |
+| Antenna | no net over the rule | 0 nets (signoff antenna) | 0 nets |
+| DRC, LVS, macros | clean, kit's SRAM abstract | signoff drc (SRAM GDS merged; density not checked), lvs and macros pass | the same (R26) |
+| Reserved met4 tracks | no block shape within 0.45 um | 0 misses | 0 misses |
+| Clock trunks on met3 and met4 | no met1 or met2 beyond pin access | 0 misses, 336 trunks | 0 misses, 336 trunks |
+| Scan | 12 chains within one flop | 3 x 823 and 9 x 822 flops, 4 lockup latches, every chain shifts in order | 12 x 810 flops, 2 lockup latches, every chain shifts in order |
+| Padding | one site beside each listed cell | 0 misses | 0 misses |
+| Mutants | 85% of 30, 70% of 20 in control | signoff mutants passes | 28 of 30 (the other two proved equivalent) |
 
 The block is about 2.3 times its planned size and over the 76,000 cells that
 the limits name as ceiling, with the tail at the shortest accepted length.
@@ -140,11 +134,9 @@ It runs four legs side by side and prints `N passed, N failed`:
   must see the change's crossing test fail on release 1.1's RTL
 
 On a clean clone with an empty HOME, CI passed all four legs at commit
-281764b in 1,535 s, beside an 8-thread flow run, so over the 20-minute aim;
-no run on an idle machine was made. The commits after 281764b change the
-fix stage's script (its incremental route now starts before the split,
-which CI does not run; its report readers, which CI's eco12-readers-bad
-reads, are unchanged and were run by hand), run records and this README.
+71a8c7a in 1,442 s, beside an 8-thread flow run, so over the 20-minute aim;
+no run on an idle machine was made. The commits after 71a8c7a change run
+records, documents and this README.
 
 ## Build
 
@@ -163,7 +155,7 @@ make signoff               # both releases built, then signoff and the project's
 make sram-trial            # one SRAM column pair routed alone (TRIAL_ALIGN, TRIAL_DRIVERS, TRIAL_PIN_ACCESS)
 make floorplan-check-bad   # the floorplan check on its bad cases
 make crossing-hold-r11     # the release 1.2 crossing test on release 1.1's RTL, which must fail
-make views                 # hand-off views of the final layout, each read back
+make views                 # hand-off views of the final layout, each read back (FINAL_VARIANT=eco12elec for 1.2)
 TIMING_ODB=... openroad -exit scripts/place_timing.tcl
 python3 scripts/startup_ranges.py   # the reference model's start-up ranges (pma_rx Interface, section 5.3), after make eco-src
 ```
@@ -172,6 +164,14 @@ build/ is a work folder that the flow fills and that is never committed.
 
 ## Closed in the latest pass
 
+* Release 1.2 is signed off on R54's final database, with make checks at
+  0 misses and the hand-off views written from it and read back. The
+  electrical stage gives the new loads of an input port's net a buf_2 of
+  their own beside the port's input buffer. Signoff had failed on R52,
+  where the netlist change left the new reset bypass of u_sym_ring_reset
+  on the port net test_mode (1.535 ns), and on R53, where the bypass hung
+  on the output of the delay buffer input97 (1.761 ns)
+  (runs/r52_eco12_elec.rst, runs/r53_eco12_elec_final.rst).
 * A coefficient access pending when rst_sym_n falls stays pending and is
   carried out after the reset (release 1.2's RTL patch, commit af880be):
   the symbol reset, brought into clk_ring by a reset synchronizer of its
@@ -187,25 +187,19 @@ build/ is a work folder that the flow fills and that is never committed.
   checks, shown failing on its bad case in make checks-bad) judges every
   SRAM signal input at ss on the max RC extraction against 0.15 ns; the
   ECO slew step lists the SRAM pins that it leaves; the timing.macro_pin
-  reason and the SDC comments say what holds the 0.15 ns. Release 1.2's
-  ECO stage buffers each input over it (R48: 27).
+  reason and the SDC comments say what holds the 0.15 ns. Release 1.2
+  meets it (R54).
 * The clock-tree check judges its caps on the kit's max RC extraction at
-  ss and min RC at ff (scripts/extract_corners.tcl), not on the flow's
-  nominal extraction. Release 1.1 meets both caps on it (R47).
+  ss and min RC at ff (scripts/extract_corners.tcl). Both releases meet
+  them (R47, R54).
 * The status snapshot's crossing entry names the status registers as its
-  loaders, qualified by the synchronized request (signoff crossings passed
-  on R47's database).
-* The documents' false and missing statements listed in commit aaf8834
-  (release 1.1's sign-off row and symbol reset minimum, sym_ready apart
-  from the snapshot, one receive latency, the coefficient access timing
-  and REFUSED, read_valid during an access, the orphaned access, the
-  survivor reset, rst_sym_n in both clocks, clk_ring stopping, start-up
-  echo and rate offset from the reference model).
-
-* The ECO stage runs in two sessions (flow/eco12.tcl to its routed
-  database, flow/eco12_final.tcl for antenna rounds and fill), and the
-  fix stage starts its incremental route before its shared-net split, so
-  that a split buffer's new net gets guides (R50 had left one open).
+  loaders, qualified by the synchronized request.
+* The documents give the fall of COEF_STATUS.pending at the second
+  clk_ring edge after the one that takes the done flag, and release 1.1's
+  coefficient loss window from that edge, once, in the pma_rx Interface,
+  section 8, with the integration notes' advice covering every access not
+  seen complete; the Specification and the notes state what each release
+  does.
 
 Release 1.1's closures (antenna and slew, run R26; clock slew, SRAM
 abstract, supply cut, trunks, reserved tracks and drc, run R25) stand.
@@ -216,21 +210,28 @@ signoff/pending holds release 1.1's SRAM slew miss (check_sram_slew).
 
 Release 1.2:
 
-* Signoff with --record and make checks on R52's final database
-  (FINAL_VARIANT=eco12elec SYNTH_VARIANT=r12), the views, and the targets
-  and integration notes of that result. R52 is in the build folder of this
-  machine; from an empty folder release 1.1 takes about 4.5 hours and
-  release 1.2's stages about 3.5 more at 8 threads.
+* R54 was built stage by stage in this machine's build folder (R49, R51,
+  R54, each with -o on the stages before it), not from an empty folder.
+  From an empty folder release 1.1 takes about 4.5 hours and release
+  1.2's stages about 3.5 more at 8 threads (make signoff).
+* Margins on R54 are thin at two limits: clk_sym's skew at ss is 0.586
+  ns of 0.6 (project check, max RC), and the clock-pin slew at tt 142.81
+  ps of 150 (signoff clocks, at u_register_ring/u_status_cdc/status_mse[9],
+  a flop of the change). Release 1.1 reads 0.584 ns and 105.27 ps.
+* The fix stage moves a port's new loads behind the port's input buffer
+  only when that buffer is a buf or clkbuf master, and the netlist change
+  hangs them on the port net. The electrical stage catches such a net only
+  when it is over its 1.2 ns trigger; a probe of R54's database found no
+  new cell left on any input port's net.
 * The long status load leaf of R38 (1,088 um, which failed R46's signoff
   on clocks) did not recur, since no flop of that gate moved in the fix
   stage of the present change (R51); its cause was not read.
-* The electrical stage's change for far released loads (commit d3396e0)
-  ran in R52; whether it meets signoff's limits is not known. It keeps the split buffer beside the driver, so a far load
-  is reached over a long wire from a buf_8, and no buffer is placed along
-  a wire.
+* The electrical stage keeps each split buffer beside its driver, so a
+  far load is reached over a long wire from a buf_8, and no buffer is
+  placed along a wire; signoff's electrical check passes on R54.
 * The new reset crossing of the coefficient mend (rst_sym_n to
   u_sym_ring_reset) is listed in signoff/pma_rx_r12.toml; signoff's
-  crossings check passed on R49's netlist in a probe, not in a recorded run.
+  crossings check passes on R54.
   A symbol reset that asserts within a flop's setup window of the clk_ring
   edge at which an access completes resolves either way, as any
   asynchronously asserted reset does; both outcomes are allowed by the
@@ -299,13 +300,16 @@ Release 1.2:
   core for an edge with rows beyond it. That script is release 1.1's and
   frozen; a new full run would need the fix there.
 
-Release 1.1, and release 1.2 with it:
+Release 1.1:
 
 * 27 SRAM signal inputs over 0.15 ns at ss (R47, signoff/pending): the
   core-edge drivers were placed as if the edge were not flush with the
   core (the macros stand 0.15 um inside it), and repair then hung weak
   wire buffers behind them. Release 1.1 is frozen; release 1.2 buffers
-  them in its ECO stage.
+  them in its ECO stage and meets the 0.15 ns (R54).
+
+Release 1.1, and release 1.2 with it:
+
 * Tie cells are moved in the ECO stage, not in placement, where global
   placement spreads them (flow/sram_drivers.tcl skips tied pins).
 * The route step's antenna rounds and the ECO's run on the SRAM routing
@@ -323,5 +327,5 @@ check, the reserved-track, clock-trunk and padding checks of the final
 layout, the clock-tree measure of insertion delay and skew and the SRAM
 input slew, both on the corner extractions, the scan shift simulation and
 the four-state reset simulation. Each is shown failing on its bad case in
-tests/cases. On R26's database (rebuilt in R47) every one reads 0 misses
-but the SRAM slew check (27).
+tests/cases. On R54's database every one reads 0 misses; on R26's
+(rebuilt in R47) every one but the SRAM slew check (27).
