@@ -291,7 +291,7 @@ Release 1.2:
   load of scripts/check_clock_tree.tcl and check_clock_trunks.tcl, as
   every check script does, and flow/eco12_sram_slew.tcl's driver lookup
   repeats nine lines of flow/eco_slew.tcl, which release 1.1's stage keeps
-  as it is. A file of shared check procedures would serve all of them.
+  as it is. A file of shared check procedures would serve all of them. duplicates --change --base b0ffb74 adds two pairs: the electrical stage's port-net buffer creates and connects its cell as its own split and flow/eco12_fix.tcl's split do; it mends downstream of a cause in the netlist step and the fix stage's port-buffer match.
   scripts/startup_ranges.py's channel with a rate offset repeats the echo
   half of model/channel.py's analog(), since release 1.1's model is frozen
   and has no echo method of its own to call.
